@@ -1,0 +1,379 @@
+.. ==============================================================================
+.. specification.rst: design specification of fanbeam
+.. ==============================================================================
+
+=============================
+fanbeam Design Specification
+=============================
+
+1. Design
+=========
+
+``fanbeam`` reconstructs one 64 x 32 pixel tile of a tube wall from fan-beam
+X-ray projections and reports the outer radius and wall thickness on each of
+the tile's 32 radial lines. A profile linearizer corrects each detector
+sample, a 31-tap ramp filter writes the filtered window into every lane's
+window memory, and the backprojection lanes add each view's contribution into
+four interleaved image banks. After a tile's last view the edge fitter finds
+the wall on each radial line and sends one record per line. A sequencer steps
+the views and tiles and asks the acquisition buffer for only the detector
+window that the tile subtends.
+
+The block is one flat hardened level in IHP SG13G2 on the approved cell list,
+at 120 MHz for the core clock ``clk`` and 75 MHz for the fabric clock
+``hclk``, with seven SRAM macros. Ports, registers and records are given in
+the interface specification. This document gives the arithmetic bit for bit,
+the units and their pipelines, the memories, clocking and resets, and the
+floorplan, power grid and test structures.
+
+2. Parameters and sizes
+=======================
+
+The following table gives the fixed sizes.
+
+=========================  ========  ==========================================
+Quantity                   Value     Note
+=========================  ========  ==========================================
+``LANES``                  2         Top-level parameter, 2 or 3 accepted
+Detector channels          512       Channel 0 to 511
+Tile                       64 x 32   i radial (0 to 63), j line (0 to 31)
+Window                     128 words At most, per view
+Window request             159       Samples at most: 128 + 1 + 2 x 15
+Filter taps                31        Even-symmetric, 16 coefficients
+Beam-hardening segments    32        Base and slope each
+Views per tile             1 to 1023 ``NUM_VIEWS``
+Cycles per view            1,024     At 2 lanes: 2,048 pixels / 2
+=========================  ========  ==========================================
+
+3. Arithmetic
+=============
+
+All quantities are integers. ``>>`` is an arithmetic shift right (floor
+division by a power of two), ``s32(x)`` wraps x to 32-bit two's complement,
+``sat16(x)`` clamps to -32768 to 32767, and ``clamp(x, lo, hi)`` limits x to
+the closed range. The reference model implements exactly these formulas.
+
+3.1 Linearizer
+--------------
+
+For a sample ``s`` on channel ``c`` the channel table gives ``offset``,
+``gain`` and ``weight``, each unsigned 16 bits.
+
+1. Dark offset: ``d = max(s - offset, 1)``.
+2. Gain: ``x = d * gain`` (32 bits unsigned); if ``x = 0`` then ``x = 1``.
+   The host scales ``gain`` so that an open beam gives x near 2^30.
+3. Logarithm: ``e`` is the position of the leading one of x (0 to 31).
+   ``f = (x << (31 - e)) & 0x7FFFFFFF`` keeps the 31 bits below it; ``k =
+   f >> 25`` (6 bits) and ``r = (f >> 15) & 0x3FF`` (10 bits). With the table
+   ``LOG[k] = round(65536 * log2(1 + k / 64))`` for k = 0 to 64,
+   ``l = LOG[k] + (((LOG[k+1] - LOG[k]) * r) >> 10)``.
+   The attenuation in base-2 units, Q5.16, is
+   ``a = clamp(30 * 65536 - (e * 65536 + l), 0, 30 * 65536)``.
+4. Beam hardening: ``seg = a >> 16`` (0 to 30), ``frac = a & 0xFFFF``,
+   ``b = clamp(base[seg] + ((slope[seg] * frac) >> 16), 0, 65535)``, with
+   ``base`` unsigned and ``slope`` signed from ``HARDEN[seg]``.
+5. Cosine weight: ``p = (b * weight) >> 17``, 0 to 32767.
+
+The linearizer passes ``p`` as a signed 16-bit sample to the filter.
+
+3.2 Ramp filter
+---------------
+
+Let ``x[n]`` be the linearized sample of channel n, with ``x[n] = 0`` for n
+below 0 or above 511. With coefficients ``h[0..15]`` from ``FILTER``,
+
+    ``acc[n] = h[0] * x[n] + sum over k = 1..15 of h[k] * (x[n-k] + x[n+k])``
+
+    ``y[n] = sat16(acc[n] >> 15)``
+
+For a window of ``W`` words starting at channel ``w0`` the filter writes word
+``m`` (0 to W - 1) as ``{y[w0+m], sat16(y[w0+m+1] - y[w0+m])}``, the sample
+in bits [31:16] and the slope in bits [15:0], at address ``128 h + m`` of
+every lane's window memory, h being the window half.
+
+3.3 View direction and pixel coefficients
+-----------------------------------------
+
+The view direction ``(cv, sv)`` is signed Q1.22 in 24 bits. For view 0 of
+every tile ``(cv, sv) = (COS0, SIN0)``, and for view v + 1
+
+    ``cv' = wrap24((cv * COS_STEP - sv * SIN_STEP + 2^21) >> 22)``
+
+    ``sv' = wrap24((sv * COS_STEP + cv * SIN_STEP + 2^21) >> 22)``
+
+where ``wrap24`` wraps to 24-bit two's complement. Pixel (i, j) of a tile lies
+at ``o + i a + j b`` with ``o``, ``a`` and ``b`` from the tile's committed
+geometry. With
+
+    ``ru(x, y) = (x * cv + y * sv) >> 22``
+
+    ``rv(x, y) = (y * cv - x * sv) >> 22``
+
+the sequencer computes, for each view,
+
+======  ===============================================================
+Name    Value
+======  ===============================================================
+U0      ``s32(D - ru(ox, oy))``
+dUi     ``s32(-ru(ax, ay))``
+dUj     ``s32(-ru(bx, by))``
+V0      ``rv(ox, oy)``, dVi ``rv(ax, ay)``, dVj ``rv(bx, by)``
+N0      ``s32((U0 * CEN + V0 * F) >> 16)``
+dNi     ``s32((dUi * CEN + dVi * F) >> 16)``
+dNj     ``s32((dUj * CEN + dVj * F) >> 16)``
+======  ===============================================================
+
+with D = ``SRC_DIST``, CEN = ``DET_CENTER`` (unsigned) and F = ``DET_SCALE``
+(signed). For pixel (i, j), ``U = s32(U0 + i dUi + j dUj)`` and ``N = s32(N0
++ i dNi + j dNj)``. U is the distance from the source along the central ray,
+and 512 N / U is the detector coordinate in channels. The host chooses the
+length unit so that U lies in [2^23, 2^24) over the tile.
+
+3.4 Lane arithmetic
+-------------------
+
+For each pixel:
+
+1. Range: the pixel is valid only if ``2^23 <= U < 2^24`` and ``0 <= N <
+   2^24``.
+2. Seed: ``S = SEED[(U >> 14) & 0x1FF]`` with
+   ``SEED[t] = round(2^34 / (2^23 + 2^14 t + 2^13))`` (12 bits).
+3. Newton step: ``E = 2^35 - U * S``, ``Y = (S * (E >> 11)) >> 10``.
+   Y approximates 2^47 / U, between 2^23 and 2^24.
+4. Coordinate: ``c = (N * Y) >> 30``, channels in unsigned Q9.8. The pixel is
+   valid only if ``c < 2^17``.
+5. Weight: ``w = (Y * Y) >> 32``, about 2^14 / (U / 2^24)^2.
+6. Window word: ``m = (c >> 8) - w0``, ``t = c & 0xFF``. The pixel is valid
+   only if ``0 <= m < W``.
+7. Interpolation: from the window word ``{v, g}``, ``val = v + ((g * t) >> 8)``.
+8. Contribution: ``q = (val * w) >> 14`` if the pixel is valid, else 0.
+
+The relative error of Y against 2^47 / U is below 2^-17, so c is within one
+Q9.8 step of ``floor(N 2^17 / U)`` for every valid pixel.
+
+3.5 Window
+----------
+
+The sequencer computes the window of a view from the tile's four corner
+pixels (0, 0), (63, 0), (0, 31) and (63, 31). A corner whose U is outside
+[2^23, 2^24) is ignored. For the others the exact coordinate is
+``cc = min(floor(N * 2^17 / U), 2^17)`` for N >= 0 and -512 for N below 0,
+so that a tile wholly below channel 0 gives an empty window. With ``cmin`` and ``cmax`` the least and greatest over the corners
+used:
+
+1. ``w0 = max((cmin >> 8) - 1, 0)`` and ``w1 = min((cmax >> 8) + 1, 510)``.
+   The margin of one word on each side covers the lane's coordinate error of
+   section 3.4.
+2. If ``w1 - w0 > 127`` then ``w1 = w0 + 127`` and ``WINDOW_CLIPS``
+   increments. Pixels beyond it contribute 0.
+3. If no corner is used or ``w0 > w1`` the window is empty: W = 0, no request
+   is sent and every pixel of the view contributes 0.
+4. Otherwise ``W = w1 - w0 + 1``, and the request is ``first = max(w0 - 15,
+   0)``, ``last = min(w1 + 16, 511)``, ``count = last - first + 1``.
+
+Because 512 N / U is a projective function of the pixel position, its extreme
+values over the tile are taken at the corners.
+
+3.6 Image banks
+---------------
+
+Pixel (i, j) lives in bank ``i mod 4`` at word ``16 j + (i >> 2)``. In a
+tile's first view the bank word is written with ``s32(q)``; in later views it
+becomes ``s32(old + q)``. The banks hold 32-bit two's complement sums.
+
+3.7 Edge fitter
+---------------
+
+For radial line j let ``a[i]`` be the final sum of pixel (i, j) after the
+tile's last view and ``M`` the greatest of them. The threshold is
+``T = M >> 1``. If ``M <= 0`` nothing is found. Otherwise
+
+- inner: the least i in 0 to 62 with ``a[i] < T <= a[i+1]``, at
+  ``inner = 1024 i + floor(1024 (T - a[i]) / (a[i+1] - a[i]))``;
+- outer: the greatest i in 0 to 62 with ``a[i] >= T > a[i+1]``, at
+  ``outer = 1024 i + floor(1024 (a[i] - T) / (a[i] - a[i+1]))``.
+
+Differences are taken on 33 bits. The record (interface specification,
+section 5) carries radius = outer, thickness = (outer - inner) mod 2^16 and
+peak = ``clamp(M >> 12, 0, 65535)``.
+
+4. Units
+========
+
+The following table lists the units in data-flow order. Each is one module
+in one file.
+
+===================  ======================================================
+Module               Function
+===================  ======================================================
+``fanbeam``          Top level, parameter ``LANES``
+``ahb_slave``        AHB-Lite protocol, wait states and ERROR responses
+``reg_bridge``       Register transfer crossing between ``hclk`` and ``clk``
+``control_regs``     Registers, counters, tables, channel-table access
+``sequencer``        Views, tiles, coefficients, windows, requests, gating
+``linearizer``       Tag check, offset, gain, logarithm, hardening, weight
+``log_table``        LOG ROM of section 3.1
+``ramp_filter``      31-tap filter, window words to every lane
+``bp_lane``          One backprojection lane, section 3.4
+``seed_table``       SEED ROM of section 3.4
+``bank_crossbar``    Lane updates to banks, line maxima
+``bank_port``        One bank: read, add, write; fitter reads
+``edge_fitter``      Crossings, fractions, record buffer
+``sram_channel``     Wrapper, RM_IHPSG13_1P_512x64_c2_bm_bist
+``sram_window``      Wrapper, RM_IHPSG13_2P_256x32_c2_bm_bist
+``sram_bank``        Wrapper, RM_IHPSG13_2P_512x32_c2_bm_bist
+``clock_gate``       Wrapper, sg13g2_slgcp_1
+``sync_2ff``         Two-stage synchronizer
+``reset_sync``       Reset synchronizer with test bypass
+===================  ======================================================
+
+4.1 Memory wrappers
+-------------------
+
+Each wrapper ties the BIST inputs inactive, ties ``A_DLY`` and ``B_DLY`` to
+1 and byte masks to all ones unless the user drives them. Its inputs must be
+driven straight from the user's flip-flops, the pin registers. The macro
+takes them on the next rising edge, and the wrapper's own output register
+captures the read data on the edge after that. A read whose pin registers
+load on edge n gives data at the wrapper output after edge n + 2, and a write
+whose pin registers load on edge n lands on edge n + 1. Enables are active
+high (``*_MEN``, ``*_WEN``, ``*_REN``).
+
+4.2 Sequencer
+-------------
+
+The sequencer runs tiles while ``CTRL.ENABLE`` is set. For each view it
+computes the coefficients of section 3.3 on one shared pipelined multiplier,
+the corner coordinates with four serial dividers, and the window of section
+3.5. It sends the request for view v + 1 once view v has started and the
+lanes have finished reading the window of view v - 1, and it tells the
+linearizer and filter which half, words and samples to expect.
+
+View v starts when its window half is complete, its coefficients are ready
+and the last pixel slot of view v - 1 has been issued. At the start the lanes
+latch the coefficients and the window (w0, W, half), and the flags
+``first_view`` (v = 0) and ``last_view`` (v = ``NUM_VIEWS`` - 1). A view then
+issues 2,048 / ``LANES`` pixel slots, one a cycle: slot n gives lane k pixel
+``q = LANES n + k``, with i = q mod 64 and j = q / 64; the slot past pixel
+2,047 carries no update. The window halves alternate from view to view, and
+the filter only ever writes the half that no lane reads in the current view.
+
+One view before a tile change the sequencer takes the committed geometry,
+clears ``COMMIT`` and computes the next tile's view 0 from it. When the last
+slot of a tile's last view has been issued it asks the edge fitter to start
+on that tile. In the next tile's first view, slot n is issued only once the
+fitter has granted every line that the slot touches (section 4.5).
+
+4.3 Backprojection lanes and banks
+----------------------------------
+
+Each lane steps U and N by addition: starting from ``U0 + k dUi``, it adds
+``LANES dUi`` per slot, and at a line change ``(LANES - 64) dUi + dUj``, all
+modulo 2^32, which equals the direct formula of section 3.3 exactly. The
+pipeline is fixed-latency and never stalls once a slot is issued. It reads
+its own window memory through port B and sends the update (bank, word, line,
+value, first_view, last_view) to the crossbar.
+
+The crossbar routes each lane's update to its bank. The updates of one slot
+always fall in distinct banks. Each ``bank_port`` reads the old sum through
+port A, registers it at the macro pins, adds in one cycle, and writes through
+port B. In a first view the read is skipped and the contribution is written.
+In a last view the crossbar keeps a running maximum of each radial line as
+its final sums pass and stores it in a 32-entry line-maximum table once the
+line's last pixel is written.
+
+The lanes use port A only for accumulate reads, so port A is free in a
+tile's first view and whenever the lanes are idle. The edge fitter reads
+through port A only then.
+
+From the slot's issue to the write landing in the bank takes at most 20
+cycles (LATENCY in section 4.6).
+
+4.4 Linearizer and filter
+-------------------------
+
+The linearizer accepts at most one sample every two cycles and reads the
+channel table once per accepted sample. The filter keeps a 31-sample shift
+register, makes one output every two cycles with eight multipliers, and
+writes each word once its slope is known.
+
+The acquisition budget follows from the view time. At 2 lanes a view lasts
+1,024 cycles. The request for view v + 1 leaves about ``Tc`` cycles after
+view v starts (the coefficient and window computation), and the filter
+needs 2 x 159 = 318 cycles plus its pipeline once samples flow. The budget
+for the first sample is therefore 2,048 / L - 318 - Tc - (pipeline), which
+is given with the measured Tc in section 9.
+
+4.5 Edge fitter
+---------------
+
+When the sequencer asks, the fitter waits until port A is free of the last
+view's accumulate reads, then reads lines 0 to 31 in order, 16 cycles a line,
+four pixels a cycle (word 16 j + m of all four banks gives pixels 4 m to
+4 m + 3). It takes the line maximum from the crossbar's table, tracks the
+crossings in the same pass, and computes the two fractions with serial
+dividers. Records go into a four-entry buffer.
+
+The fitter grants line j to the sequencer once it has room for the line's
+record and will start reading it within a fixed number of cycles, short
+enough that each pixel is read before the next tile's first view writes it.
+A granted line is read without stalling. So a stalled result port pauses the
+lanes at a line boundary and never corrupts a record, and at the full rate a
+tile change costs no cycles.
+
+4.6 Pipeline latency
+--------------------
+
+The 20-cycle limit runs from a slot's issue to its bank write landing. The
+stage table and the measured figure are given with the RTL in section 9.
+
+5. Clocking and resets
+======================
+
+``clk`` serves everything but the AHB slave and the fabric half of the
+bridge, which run on ``hclk``. The clocks are asynchronous. The only crossing
+is the register bridge: the transfer is held in ``hclk`` registers without
+reset, and a four-phase request and acknowledge pair passes it to the core
+domain and back, each through a two-stage synchronizer. The core's reset
+state reaches the fabric side, and the fabric's reset state the core side,
+through synchronizers without a reset of their own, so each is valid in the
+first cycle after the other domain's reset ends.
+
+Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``) sit on the
+configuration registers, each lane, the filter and the fitter. They open on
+``scan_en``.
+
+The resets and their minimum lengths are given in the interface
+specification, section 6.
+
+6. Memories
+===========
+
+The following table lists the macros.
+
+=============  ======================================  =======  =============
+Memory         Macro                                   Count    Size (um)
+=============  ======================================  =======  =============
+Channel table  RM_IHPSG13_1P_512x64_c2_bm_bist         1        784.5 x 191.3
+Window         RM_IHPSG13_2P_256x32_c2_bm_bist         LANES    702.8 x 137.0
+Image bank     RM_IHPSG13_2P_512x32_c2_bm_bist         4        685.5 x 219.8
+=============  ======================================  =======  =============
+
+7. Floorplan, power grid and test
+=================================
+
+The floorplan, grid and scan structure follow the architecture plan. Their
+derivation from the first synthesis is given in section 9.
+
+8. Verification
+===============
+
+The reference model implements section 3 and the record order of the
+interface specification. It generates the bench's inputs and expected
+outputs into tests/cases. The bench checks every record and window request
+against them.
+
+9. Measured figures
+===================
+
+Filled in from the first synthesis and placement.
