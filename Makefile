@@ -1,0 +1,131 @@
+# ==============================================================================
+# Makefile: kit views, flow stages and checks of the fanbeam block
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := flow-ci
+
+# ==============================================================================
+# Settings
+# ==============================================================================
+
+BUILD_DIR   ?= build
+KIT_DIR     ?= $(BUILD_DIR)/kit
+FLOW_DIR    ?= $(BUILD_DIR)/flow
+DESIGN_JSON ?= design.json
+FLOW_SDC    ?= $(firstword $(wildcard constraints/flow.sdc constraints/func.sdc))
+
+# The machine is shared, so every tool gets the same fixed share of it.
+THREADS     := 6
+
+PYTHON      := python3
+STAMP       := $(PYTHON) scripts/stamp.py
+OPENROAD    := openroad -no_init -exit -threads $(THREADS)
+ORFS        := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk
+
+RTL_FILES   := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+
+PLATFORM_DIR := $(FLOW_DIR)/platform/ihp-sg13g2
+ORFS_RESULTS := $(FLOW_DIR)/orfs/results/ihp-sg13g2/fanbeam/base
+ORFS_REPORTS := $(FLOW_DIR)/orfs/reports/ihp-sg13g2/fanbeam/base
+
+export FLOW_DIR PLATFORM_DIR FLOW_SDC RTL_FILES KIT_DIR THREADS
+
+.PHONY: kit platform synth floorplan scan pdn place check-floorplan flow-ci clean clean-flow FORCE
+
+# Every stamp recipe runs, and scripts/stamp.py decides from the content of
+# the inputs whether the stage itself runs. Dates decide nothing.
+FORCE:
+
+# ==============================================================================
+# Kit views and platform copy
+# ==============================================================================
+
+KIT_VIEWS := $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $(KIT_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(KIT_DIR)/sg13g2_stdcell.lef \
+             $(KIT_DIR)/approved_cells.txt
+
+kit: $(KIT_DIR)/kit.stamp
+
+$(KIT_DIR)/kit.stamp: scripts/celllist.py FORCE
+	@mkdir -p $(KIT_DIR)
+	$(STAMP) $@ -i scripts/celllist.py -o $(KIT_VIEWS) -- $(PYTHON) scripts/celllist.py $(KIT_DIR)
+
+# The platform copy carries only the restricted cell views, so that synthesis,
+# placement, the tree and every repair see nothing else.
+platform: $(FLOW_DIR)/platform.stamp
+
+$(FLOW_DIR)/platform.stamp: $(KIT_DIR)/kit.stamp FORCE
+	@mkdir -p $(FLOW_DIR)
+	$(STAMP) $@ -i $(KIT_VIEWS) -o $(PLATFORM_DIR)/config.mk -- bash -c ' \
+	  rm -rf $(PLATFORM_DIR) && mkdir -p $(dir $(PLATFORM_DIR)) && \
+	  cp -r $(FLOW_HOME)/platforms/ihp-sg13g2 $(PLATFORM_DIR) && \
+	  rm $(PLATFORM_DIR)/lib/sg13g2_stdcell_*.lib $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef && \
+	  cp $(filter %.lib,$(KIT_VIEWS)) $(PLATFORM_DIR)/lib/ && \
+	  cp $(KIT_DIR)/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/'
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+SYNTH_INPUTS := $(RTL_FILES) $(DESIGN_JSON) $(FLOW_SDC) flow/config.mk $(FLOW_DIR)/platform.stamp
+
+synth: $(FLOW_DIR)/1_synth.stamp
+
+$(FLOW_DIR)/1_synth.stamp: $(SYNTH_INPUTS) FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
+	@test -n "$(FLOW_SDC)" || { echo "no flow SDC in constraints/"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$(STAMP) $@ -i $(SYNTH_INPUTS) -o $(FLOW_DIR)/1_synth.odb -- bash -o pipefail -c ' \
+	  $(ORFS) clean_synth && $(ORFS) synth 2>&1 | tee $(FLOW_DIR)/logs/1_synth.log && \
+	  cp $(ORFS_RESULTS)/1_synth.odb $(FLOW_DIR)/1_synth.odb && \
+	  cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v && \
+	  cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_DIR)/reports/1_synth_stat.txt'
+
+# ==============================================================================
+# Floorplan, scan, power grid and placement
+# ==============================================================================
+
+# Each stage reads the previous database and writes its own, with a log and a
+# report.
+STAGE_INPUTS := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_DIR)/platform.stamp
+
+define stage
+$(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2).stamp flow/$(3).tcl $(STAGE_INPUTS) $(4) FORCE
+	@mkdir -p $(FLOW_DIR)/logs
+	$(STAMP) $$@ -i $(FLOW_DIR)/$(2).odb flow/$(3).tcl $(STAGE_INPUTS) $(4) -o $(FLOW_DIR)/$(1).odb -- \
+	  $(OPENROAD) -log $(FLOW_DIR)/logs/$(1).log flow/$(3).tcl
+endef
+
+$(eval $(call stage,2_floorplan,1_synth,floorplan,))
+$(eval $(call stage,3_scan,2_floorplan,scan,flow/stitch.tcl))
+$(eval $(call stage,4_pdn,3_scan,pdn,))
+$(eval $(call stage,5_place,4_pdn,place,flow/stitch.tcl))
+
+floorplan: $(FLOW_DIR)/2_floorplan.stamp
+scan:      $(FLOW_DIR)/3_scan.stamp
+pdn:       $(FLOW_DIR)/4_pdn.stamp
+place:     $(FLOW_DIR)/5_place.stamp
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+check-floorplan: place
+	openroad -python -no_init -exit scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan $(FLOW_DIR)/2_floorplan.odb --placed $(FLOW_DIR)/5_place.odb
+
+flow-ci: place check-floorplan
+
+# ==============================================================================
+# Clean
+# ==============================================================================
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+clean: clean-flow
+	rm -rf $(KIT_DIR)
