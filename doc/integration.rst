@@ -9,7 +9,7 @@ fanbeam Integration Notes
 1. Placement in the chip
 ========================
 
-``fanbeam`` is one hardened block with its signal pins on Metal2 to Metal4
+``fanbeam`` is one hardened block with its signal pins on Metal2 and Metal3
 and its supply pins on TopMetal1. The projection and window-request pins are
 on the west edge facing the acquisition buffer, the result pins on the east
 edge facing the measurement processor, and the AHB pins with ``hclk`` and

@@ -166,8 +166,22 @@ address, a write to a read-only register, a write to a configuration register
 or table while ``STATUS.BUSY`` is 1, any channel-table access while
 ``STATUS.BUSY`` is 1, a write to a ``NEXT_*`` register while ``COMMIT`` is 1,
 and every transfer while the core domain is in reset. ``IDLE`` and ``BUSY``
-transfers receive a zero-wait OKAY response. Other accesses take several wait
-states, since each crosses into the core domain and back.
+transfers receive a zero-wait OKAY response. Other accesses cross into the
+core domain and back, and take the wait states of the following table, at the
+nominal clocks. A synchronizer that resolves late can add one more.
+
+======================================================  ============
+Access                                                  Wait states
+======================================================  ============
+Register                                                7 to 9
+Channel table                                           9 to 12
+ERROR decided in the core domain                        8, the last
+                                                        being the
+                                                        first ERROR
+                                                        cycle
+ERROR for size, alignment or the core in reset          1
+First transfer after a fabric reset                     13 to 14
+======================================================  ============
 
 Access types: RW read and write, RO read only, W1S write 1 to set (0 has no
 effect), W1P write 1 for a one-cycle pulse, reads 0.
@@ -290,9 +304,13 @@ memories keep undefined contents. The channel table keeps its contents. An
 AHB transfer in flight when ``rst_n`` asserts completes with ERROR; a
 channel-table write among them may or may not have taken effect.
 
-The core domain accepts its first transfer in the third ``clk`` cycle after
-``rst_n`` rises; an AHB transfer started within about three ``hclk`` cycles of
-that edge still receives ERROR.
+The core domain takes its first request in the cycle after its third ``clk``
+edge after ``rst_n`` rises. The fabric side sees the core out of reset 31 to
+51 ns after that edge, so an AHB transfer in the first four ``hclk`` cycles
+after it still receives ERROR. A transfer whose response the fabric side had
+taken before it saw the reset completes with OKAY. After the reset the core
+side takes no request that was raised before it, and waits to see the request
+low first.
 
 6.2 Fabric reset ``hresetn``
 ----------------------------
@@ -302,5 +320,8 @@ the first ``hclk`` cycle after ``hresetn`` rises. Its minimum low time is two
 ``hclk`` cycles. A fabric reset alone leaves a run in the core domain going:
 the sequencer, lanes and result port carry on. An AHB transfer that had
 reached the core domain when ``hresetn`` asserted completes there, and its
-response is lost; one that had not is dropped. The next transfer after the
-reset waits until the crossing is idle.
+response is lost; one that had not is dropped. A transfer has reached the core
+domain once the core side has taken its request, which it does only while it
+sees the fabric side out of reset. After the reset the fabric side accepts a
+transfer only once the core side reports that it is idle and has seen the
+reset, so the first transfer after a fabric reset takes 13 to 14 wait states.

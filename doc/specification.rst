@@ -244,13 +244,16 @@ high (``*_MEN``, ``*_WEN``, ``*_REN``).
 
 The sequencer runs tiles while ``CTRL.ENABLE`` is set. For each view it
 computes the coefficients of section 3.3 on one shared pipelined multiplier,
-the corner coordinates with four serial dividers, and the window of section
+the corner coordinates with two serial dividers of two corners each, and the window of section
 3.5. It sends the request for view v + 1 once view v has started and the
 lanes have finished reading the window of view v - 1, and it tells the
 linearizer and filter which half, words and samples to expect.
 
-View v starts when its window half is complete, its coefficients are ready
-and the last pixel slot of view v - 1 has been issued. At the start the lanes
+View v starts when its window half is complete and its coefficients are
+ready, at the earliest in the cycle in which the last pixel slot of view
+v - 1 is issued. Its first slot follows in the next cycle, so at the full
+rate views follow back to back, 2,048 / ``LANES`` cycles each, tile changes
+included. At the start the lanes
 latch the coefficients and the window (w0, W, half), and the flags
 ``first_view`` (v = 0) and ``last_view`` (v = ``NUM_VIEWS`` - 1). A view then
 issues 2,048 / ``LANES`` pixel slots, one a cycle: slot n gives lane k pixel
@@ -262,14 +265,20 @@ One view before a tile change the sequencer takes the committed geometry,
 clears ``COMMIT`` and computes the next tile's view 0 from it. When the last
 slot of a tile's last view has been issued it asks the edge fitter to start
 on that tile. In the next tile's first view, slot n is issued only once the
-fitter has granted every line that the slot touches (section 4.5).
+fitter has granted every line that the slot touches (section 4.5). At the
+full rate the first slot of that view issues together with the fitter's
+start, in the cycle in which the fitter grants line 0.
 
 4.3 Backprojection lanes and banks
 ----------------------------------
 
 Each lane steps U and N by addition: starting from ``U0 + k dUi``, it adds
 ``LANES dUi`` per slot, and at a line change ``(LANES - 64) dUi + dUj``, all
-modulo 2^32, which equals the direct formula of section 3.3 exactly. The
+modulo 2^32, which equals the direct formula of section 3.3 exactly. A view
+may start in the cycle of the previous view's last slot, so each pipeline
+stage keeps its own copy of the view values (window origin, words, half,
+first and last view) and takes the new ones when the new view's first slot
+reaches it. The
 pipeline is fixed-latency and never stalls once a slot is issued. It reads
 its own window memory through port B and sends the update (bank, word, line,
 value, first_view, last_view) to the crossbar.
@@ -362,8 +371,55 @@ Image bank     RM_IHPSG13_2P_512x32_c2_bm_bist         4        685.5 x 219.8
 7. Floorplan, power grid and test
 =================================
 
-The floorplan, grid and scan structure follow the architecture plan. Their
-derivation from the first synthesis is given in section 9.
+7.1 Outline
+-----------
+
+The core area is the standard-cell area plus the macro area of the
+synthesized netlist, without the mapper's buffers, divided by the starting
+utilization of 52%. Scan, the clock tree and repair raise the figure in the
+final database, and both figures are reported. The outline is 1.5 times as
+wide as it is tall, with a margin of about 15 um between core and die for the
+pins.
+
+7.2 Columns
+-----------
+
+The core is split into three columns, derived from the macros and their
+keep-outs of 20 um beside them and 40 um across their pin edges. The west
+column holds window 0 at the south-west corner (MX, pins up), the channel
+table in the middle (R0, pins down) and window 1 at the north-west corner
+(R0, pins down). The east column holds banks 0 to 3 from south to north, in
+MX, R0, MX and R0, so that banks 0 and 1 face channel A and banks 2 and 3
+face channel B. The middle column holds the lane arithmetic, the sequencer
+and the edge fitter. All kit SRAMs have their pins on the bottom edge.
+
+7.3 Pins
+--------
+
+The ``proj_`` and ``win_`` pins are on the west edge on Metal3, the ``res_``
+pins on the east edge on Metal3, the ``ahb_`` pins with ``hclk`` and
+``hresetn`` on the north edge on Metal2, and ``clk``, ``rst_n``, the test pins
+and the scan pins in the middle third of the south edge on Metal2.
+
+7.4 Power grid
+--------------
+
+Metal1 rails follow the rows. Horizontal Metal5 straps run between rails
+across the core and at a finer pitch across each SRAM, where they cross the
+macro's vertical Metal4 supply pins. Vertical TopMetal1 straps are the
+block's supply pins. ``VDDARRAY`` joins ``VDD``. TopMetal2 carries nothing.
+The strap widths and pitches are starting values until the workload power is
+measured on the routed design.
+
+7.5 Scan
+--------
+
+Every flip-flop is a scan flip-flop, swapped in before the grid is built.
+Eight chains are stitched by placement and balanced to within one flip-flop.
+The ``hclk`` flip-flops lead one chain, behind a lockup latch
+(``sg13g2_dllrq_1``), and no chain ends on a synchronizer's first stage. In
+test mode the reset synchronizer is bypassed and the clock gates open on
+``scan_en``.
 
 8. Verification
 ===============
@@ -371,9 +427,80 @@ derivation from the first synthesis is given in section 9.
 The reference model implements section 3 and the record order of the
 interface specification. It generates the bench's inputs and expected
 outputs into tests/cases. The bench checks every record and window request
-against them.
+against them. RTL assertions check the 20-cycle latency, distinct banks per
+slot, port-A sharing between fitter and lanes, the fitter's lead over a first
+view's writes, the window halves and the geometry commit.
 
 9. Measured figures
 ===================
 
-Filled in from the first synthesis and placement.
+9.1 First synthesis and lane count
+----------------------------------
+
+The following table compares the first synthesis at 2 lanes, without the
+mapper's buffers, with the plan's estimates. Each unit includes its
+submodules.
+
+====================================  ========  ========
+Unit                                  Estimate  Cells
+====================================  ========  ========
+``ahb_slave``, ``reg_bridge``            1,000       709
+``control_regs``                         4,000     5,015
+``sequencer``                            3,000     8,352
+``linearizer``                           6,000     9,174
+``ramp_filter``                          7,000    17,614
+``bp_lane`` (each of 2)                  7,000    12,994
+``bank_crossbar``, ``bank_port``         2,500     6,706
+``edge_fitter``                          2,500     6,304
+Total                                   38,000    79,870
+====================================  ========  ========
+
+The multipliers dominate. The kit has no adder cells, and the mapper spends
+five to twelve cells on each full adder, against the plan's three. At 2 lanes
+the block is already well over the requirements' 32,000 cells, so ``LANES``
+stays at 2, and the planned size is corrected to the measured one. The
+design is neither padded nor cut to reach a size.
+
+9.2 Outline
+-----------
+
+The synthesized netlist holds 1,107,379 um2 of standard cells and
+945,236 um2 of macros. At 52% this gives a core of 3,949,600 um2, or
+2,441.28 x 1,617.84 um, and a die of 2,472.00 x 1,648.08 um. The columns are
+15 to 820 um (west), 820 to 1,751 um (middle) and 1,751 to 2,457 um (east).
+
+9.3 Latency
+-----------
+
+The following table gives the lane and bank pipeline, counted in clock
+edges after the slot's issue cycle.
+
+=====  ==============================================================
+Edge   Work
+=====  ==============================================================
+0      U and N of the slot; seed lookup and range check
+1      U times the seed
+2      Y after the Newton step
+3      N times Y and Y squared, in carry-save form
+4      Final adds: window word, fraction and weight
+5      Window pin registers
+6, 7   Window read and the wrapper's output register
+8      Interpolation; update address at the lane output
+9      Bank read pin registers; value times weight
+10     Contribution at the lane output
+11     Routed value and old sum registered
+12     Add, write pin registers
+13     Write lands in the bank
+=====  ==============================================================
+
+A pixel update therefore takes 13 cycles, against the limit of 20.
+
+9.4 Acquisition budget
+----------------------
+
+The request for view v + 1 leaves 48 cycles after view v starts. The
+linearizer takes 17 cycles from an accepted sample to the filter, and the
+filter finishes 6 cycles after its last sample, plus 2 for each zero channel
+beyond channel 511. At 2 lanes the budget from the request to the first
+sample is therefore 1,024 - 48 - 318 - 17 - 36, about 600 cycles, with the
+samples following at one every two cycles.

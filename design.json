@@ -1,0 +1,54 @@
+{
+  "top": "fanbeam",
+  "files": [
+    "rtl/fanbeam_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_channel.sv",
+    "rtl/sram_window.sv",
+    "rtl/sram_bank.sv",
+    "rtl/ahb_slave.sv",
+    "rtl/reg_bridge.sv",
+    "rtl/control_regs.sv",
+    "rtl/serial_divider.sv",
+    "rtl/sequencer.sv",
+    "rtl/log_table.sv",
+    "rtl/linearizer.sv",
+    "rtl/ramp_filter.sv",
+    "rtl/seed_table.sv",
+    "rtl/bp_lane.sv",
+    "rtl/bank_port.sv",
+    "rtl/bank_crossbar.sv",
+    "rtl/edge_fitter.sv",
+    "rtl/fanbeam.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "hclk", "period_ns": 13.333, "target_ns": 13.333}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "hresetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "fanbeam_tb",
+    "files": ["tb/fanbeam_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fanbeam_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_view", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
