@@ -32,7 +32,7 @@ ORFS_REPORTS := $(FLOW_DIR)/orfs/reports/ihp-sg13g2/fanbeam/base
 
 export FLOW_DIR PLATFORM_DIR FLOW_SDC RTL_FILES KIT_DIR THREADS
 
-.PHONY: kit platform synth floorplan scan pdn place check-floorplan flow-ci clean clean-flow FORCE
+.PHONY: kit platform synth floorplan scan pdn place cts check-floorplan check-clock check-hold-area flow-ci clean clean-flow FORCE
 
 # Every stamp recipe runs, and scripts/stamp.py decides from the content of
 # the inputs whether the stage itself runs. Dates decide nothing.
@@ -86,7 +86,7 @@ $(FLOW_DIR)/1_synth.stamp: $(SYNTH_INPUTS) FORCE
 	  cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_DIR)/reports/1_synth_stat.txt'
 
 # ==============================================================================
-# Floorplan, scan, power grid and placement
+# Floorplan, scan, power grid, placement and clock trees
 # ==============================================================================
 
 # Each stage reads the previous database and writes its own, with a log and a
@@ -104,11 +104,13 @@ $(eval $(call stage,2_floorplan,1_synth,floorplan,))
 $(eval $(call stage,3_scan,2_floorplan,scan,flow/stitch.tcl))
 $(eval $(call stage,4_pdn,3_scan,pdn,))
 $(eval $(call stage,5_place,4_pdn,place,flow/stitch.tcl))
+$(eval $(call stage,6_cts,5_place,cts,))
 
 floorplan: $(FLOW_DIR)/2_floorplan.stamp
 scan:      $(FLOW_DIR)/3_scan.stamp
 pdn:       $(FLOW_DIR)/4_pdn.stamp
 place:     $(FLOW_DIR)/5_place.stamp
+cts:       $(FLOW_DIR)/6_cts.stamp
 
 # ==============================================================================
 # Checks
@@ -118,7 +120,24 @@ check-floorplan: place
 	openroad -python -no_init -exit scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan $(FLOW_DIR)/2_floorplan.odb --placed $(FLOW_DIR)/5_place.odb
 
-flow-ci: place check-floorplan
+# Limits of the customer's requirements, section 5. Both checks read the
+# database named here, so a tighter limit or another database can be tried
+# from the command line.
+CLOCK_DATABASE      ?= $(FLOW_DIR)/6_cts.odb
+CLOCK_MAX_INSERTION ?= 2.7
+CLOCK_MAX_SKEW      ?= 0.6
+HOLD_DATABASE       ?= $(FLOW_DIR)/6_cts.odb
+HOLD_AREA_LIMIT     ?= 8
+
+check-clock: cts
+	CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+	  $(OPENROAD) scripts/clock_report.tcl | tee $(FLOW_DIR)/reports/clock_report.txt
+
+check-hold-area: cts
+	openroad -python -no_init -exit scripts/hold_area.py --database $(HOLD_DATABASE) --limit $(HOLD_AREA_LIMIT) \
+	  | tee $(FLOW_DIR)/reports/hold_area.txt
+
+flow-ci: place check-floorplan cts check-clock check-hold-area
 
 # ==============================================================================
 # Clean
@@ -129,3 +148,32 @@ clean-flow:
 
 clean: clean-flow
 	rm -rf $(KIT_DIR)
+
+# ==============================================================================
+# Function, model and sign-off runs
+# ==============================================================================
+
+SIGNOFF_CONFIG := signoff/fanbeam.toml
+SIGNOFF_OUT    := $(BUILD_DIR)/signoff
+
+.PHONY: model cases bench mutants early ci
+
+model:
+	$(PYTHON) model/fanbeam_model.py --selftest
+
+# The cases are committed; this target regenerates them and shows any change.
+cases:
+	$(PYTHON) model/gen_cases.py
+	git diff --stat -- tests/cases
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j 4 --out $(SIGNOFF_OUT)/mutants
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_place.odb -j 4 --out $(SIGNOFF_OUT)/early
+
+# The test command of the README.
+ci: model bench flow-ci early
