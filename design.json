@@ -25,20 +25,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "hclk", "period_ns": 13.333, "target_ns": 13.333}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "hclk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fanbeam_tb",
-    "files": ["tb/fanbeam_tb.sv"],
+    "files": [
+      "tb/fanbeam_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 25,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=commit +seed=3",
+      "+test=ahb +seed=4",
+      "+test=tags +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=fabric_reset +seed=7",
+      "+test=reset_sweep +seed=8",
+      "+test=edge +seed=9",
+      "+test=slow_acquisition +seed=10",
+      "+test=single +seed=11",
+      "+test=random +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fanbeam_model.py",
@@ -48,7 +81,18 @@
     "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_view", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_view",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -300,15 +300,21 @@ reset before the core leaves it. While the core domain is in reset,
 ``proj_ready``, ``win_valid`` and ``res_valid`` are low, and the AHB slave
 answers every transfer with ERROR. A run in progress is abandoned, the
 registers return to their reset values, and the image banks and window
-memories keep undefined contents. The channel table keeps its contents. An
-AHB transfer in flight when ``rst_n`` asserts completes with ERROR; a
-channel-table write among them may or may not have taken effect.
+memories keep undefined contents. The channel table keeps its contents.
+
+The fabric side sees the core reset through a two-stage synchronizer, within
+four ``hclk`` cycles of ``rst_n`` falling. An AHB transfer in flight when
+``rst_n`` asserts completes with ERROR, unless the fabric side had already
+taken the core's response before it saw the reset. Such a transfer completes
+with OKAY: the core had finished it before the reset, so a read returns the
+value from before the reset. A transfer that ends more than four ``hclk``
+cycles after ``rst_n`` falls therefore always receives ERROR. A channel-table
+write that receives ERROR may or may not have taken effect.
 
 The core domain takes its first request in the cycle after its third ``clk``
 edge after ``rst_n`` rises. The fabric side sees the core out of reset 31 to
 51 ns after that edge, so an AHB transfer in the first four ``hclk`` cycles
-after it still receives ERROR. A transfer whose response the fabric side had
-taken before it saw the reset completes with OKAY. After the reset the core
+after it still receives ERROR. After the reset the core
 side takes no request that was raised before it, and waits to see the request
 low first.
 
