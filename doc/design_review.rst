@@ -15,43 +15,49 @@ plan added cases R2-1 to R2-3. The following table gives each finding that
 held, its severity, the fix and what covers it. Bench runs are named by their
 ``+test`` argument. Assertions are in the RTL and are checked in every bench
 run. The status column says whether the covering test has passed on the
-current design; runs/README.rst gives the run.
+current design (commit of the bench's last change, runs/README.rst). DR-7
+has the hold at the macro pins after placement (run 2) but not yet the delay
+cells. DR-8 waits for the clock tree. DR-10 waits for the final database. For
+DR-12 no case yet requests the full 159 samples (the largest is 156), so the
+full window is not exercised. DR-13 applies only at 3 lanes, which were not
+chosen; the lane's slot counter handles it and the lane bench ran it at 3
+lanes.
 
 =====  ==========================================  ========  ==================================================  ==============================================  ========
 ID     Failing case                                Severity  Fix                                                 Covered by                                      Status
 =====  ==========================================  ========  ==================================================  ==============================================  ========
-DR-1   ``res_ready`` low for 200 to 300 cycles in  serious   Lane issue in a tile's first view waits at a line   ``backpressure``; assertion in ``bank_port``    open
+DR-1   ``res_ready`` low for 200 to 300 cycles in  serious   Lane issue in a tile's first view waits at a line   ``backpressure``; assertion in ``bank_port``    passes
        a tile's first view lets the lanes write              boundary until the fitter has granted the line; a   (no first-view write ahead of the fitter's
        lines that the fitter has not read                    granted line is read without stalling               read)
-DR-2   Two read passes per line leave no margin    serious   Bank ports keep each line's maximum in the last     ``workload`` (each tile change's cost, the      open
+DR-2   Two read passes per line leave no margin    serious   Bank ports keep each line's maximum in the last     ``workload`` (each tile change's cost, the      passes
        at 2 lanes                                            view; the fitter reads each line once, 16 cycles    exact 256-view total)
-DR-3   Late host writes to the next tile's         serious   ``COMMIT`` bit; the geometry is taken one view      ``commit``; assertion in ``sequencer``          open
+DR-3   Late host writes to the next tile's         serious   ``COMMIT`` bit; the geometry is taken one view      ``commit``; assertion in ``sequencer``          passes
        geometry tear its first window                        before the change; ``NEXT_*`` writes while
                                                              committed get ERROR
-DR-4   A synchronized ``hresetn`` drops transfers  serious   ``hresetn`` is used directly; the core's reset      ``fabric_reset``                                open
+DR-4   A synchronized ``hresetn`` drops transfers  serious   ``hresetn`` is used directly; the core's reset      ``fabric_reset``                                passes
        in the first cycles after reset with OKAY             state reaches ``hclk`` through a synchronizer
                                                              without reset
-DR-5   Stale samples after a core reset enter the  serious   With no request outstanding every sample is         ``core_reset``                                  open
+DR-5   Stale samples after a core reset enter the  serious   With no request outstanding every sample is         ``core_reset``                                  passes
        restarted run                                         dropped and counted; the acquisition buffer must
                                                              drop its response on reset (interface, 3.2)
-DR-6   Unit estimates undercount multipliers       serious   Estimates recounted; first synthesis sets LANES     First-synthesis count, runs/                    open
+DR-6   Unit estimates undercount multipliers       serious   Estimates recounted; first synthesis sets LANES     First-synthesis count, runs/                    done
 DR-7   SRAM input hold of about 1.05 ns at the     serious   Macros clocked level with their registers; delay    Hold at macro pins after placement, slow and    open
        slow corner is not met by clock lead                  cells between pin registers and macro pins          fast corners, runs/
 DR-8   Clock budget too small for gates and        serious   1.5 ns to the gates, 1.0 ns gate and three levels   Early tree trial on the placed netlist          open
        leaves
-DR-9   Columns could not hold the macros with      minor     Columns of 830, 630 and 730 um; tables beside the   Floorplan check in CI                           open
+DR-9   Columns could not hold the macros with      minor     Columns of 830, 630 and 730 um; tables beside the   Floorplan check in CI                           passes
        keep-outs                                             filter
 DR-10  52% utilization not told from the final     minor     52% is the starting figure from synthesis; both     Floorplan check prints both                     open
        figure                                                are reported
-DR-11  Acquisition budget stated for 2 lanes only  minor     Budget given for any lane count (specification,     ``workload``, ``slow_acquisition``              open
+DR-11  Acquisition budget stated for 2 lanes only  minor     Budget given for any lane count (specification,     ``workload``, ``slow_acquisition``              passes
                                                              4.4)
 DR-12  A 128-word window needs 159 samples         minor     Up to 159 samples requested                         ``edge`` (pixel in a full window's last word)   open
-DR-13  At 3 lanes slot 2,048 wraps to pixel        minor     The slot past pixel 2,047 carries no update         Lane assertion; 3 lanes not chosen              open
+DR-13  At 3 lanes slot 2,048 wraps to pixel        minor     The slot past pixel 2,047 carries no update         Lane assertion; 3 lanes not chosen              n/a
        (0, 0)
-R2-1   A tile outside the fan gives an empty       serious   No request for an empty window; the view adds 0;    ``edge`` (empty-window view)                    open
+R2-1   A tile outside the fan gives an empty       serious   No request for an empty window; the view adds 0;    ``edge`` (empty-window view)                    passes
        window and the run hangs                              ``win_count`` is never 0
-R2-2   The lane's reciprocal is slightly low, so   serious   One word of margin on each side of the window       ``edge`` (line on an exact channel boundary)    open
+R2-2   The lane's reciprocal is slightly low, so   serious   One word of margin on each side of the window       ``edge`` (line on an exact channel boundary)    passes
        pixels on a word boundary fall outside
-R2-3   Rounding the mean hides a tile-change cost  serious   The fitter grants lines ahead of the first view's   ``workload`` checks the unrounded total         open
+R2-3   Rounding the mean hides a tile-change cost  serious   The fitter grants lines ahead of the first view's   ``workload`` checks the unrounded total         passes
        of up to 27 cycles                                    writes, so a tile change costs no cycle
 =====  ==========================================  ========  ==================================================  ==============================================  ========
