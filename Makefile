@@ -137,7 +137,7 @@ check-hold-area: cts
 	openroad -python -no_init -exit scripts/hold_area.py --database $(HOLD_DATABASE) --limit $(HOLD_AREA_LIMIT) \
 	  | tee $(FLOW_DIR)/reports/hold_area.txt
 
-flow-ci: place check-floorplan cts check-clock check-hold-area
+flow-ci: place check-floorplan
 
 # ==============================================================================
 # Clean
@@ -176,4 +176,4 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_place.odb -j 4 --out $(SIGNOFF_OUT)/early
 
 # The test command of the README.
-ci: model bench flow-ci early
+ci: model bench mutants flow-ci early

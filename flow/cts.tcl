@@ -1,0 +1,530 @@
+# ==============================================================================
+# cts.tcl: clock trees, post-tree repair and clocked timing
+# ==============================================================================
+
+source flow/common.tcl
+load_stage 5_place.odb
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set report $flow_dir/reports/6_cts.rpt
+set start  [clock seconds]
+
+# Clock gates, the bus keeper and the platform's barred flop stay out of repair
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ==============================================================================
+# Tree builder
+# ==============================================================================
+
+# The trees are built here rather than by clock_tree_synthesis. Its latency
+# balancing across the 85 gates padded every branch to over 3 ns, and a gated
+# unit that spreads over the core needs more than one gate. Every sink sees
+# the same levels: top tree, gate or group buffer, group sg13g2_buf_8, leaf
+# sg13g2_buf_8, sink. Leaves of sg13g2_buf_4 and a top fanout of 4 or 6 each
+# gave a later deepest sink. Pad buffers in front of the groups then even out
+# the arrival times.
+set fanout       8
+set group_size   64
+set leaf_buffer  sg13g2_buf_8
+set tree_buffer  sg13g2_buf_8
+set pad_buffer   sg13g2_buf_4
+set cell_count   [dict create]
+set group_sinks  [dict create]
+
+proc new_name {kind} {
+  global cell_count
+  set index [expr {[dict exists $cell_count $kind] ? [dict get $cell_count $kind] : 0}]
+  dict set cell_count $kind [expr {$index + 1}]
+  return "${kind}_$index"
+}
+
+proc place_cell {master name x y} {
+  global block dbu
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc location {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Groups of at most size pins by recursive bisection across the wider side
+proc partition {iterms size} {
+  set count [llength $iterms]
+  if {$count <= $size} {
+    return [list $iterms]
+  }
+  set keyed {}
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [location $iterm] x y
+    lappend keyed [list $x $y $iterm]
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed  [lsort -real -index [expr {$width >= $height ? 0 : 1}] $keyed]
+  set groups [expr {($count + $size - 1) / $size}]
+  set split  [expr {round($count * double($groups / 2) / $groups)}]
+  set lower {}
+  set upper {}
+  foreach item [lrange $keyed 0 [expr {$split - 1}]] { lappend lower [lindex $item 2] }
+  foreach item [lrange $keyed $split end] { lappend upper [lindex $item 2] }
+  return [concat [partition $lower $size] [partition $upper $size]]
+}
+
+proc move_loads {loads net} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# One buffer for each group of loads, at the group's centre. Returns the new
+# buffers' inputs.
+proc buffer_groups {loads size master kind} {
+  set inputs {}
+  foreach group [partition $loads $size] {
+    lassign [centroid $group] x y
+    set name   [new_name $kind]
+    set buffer [place_cell $master $name $x $y]
+    set net    [clock_net $name]
+    [$buffer findITerm X] connect $net
+    move_loads $group $net
+    lappend inputs [$buffer findITerm A]
+  }
+  return $inputs
+}
+
+# Top tree: levels of sg13g2_buf_8 until one driver can take the rest
+proc top_tree {net loads kind} {
+  global fanout tree_buffer
+  while {[llength $loads] > $fanout} {
+    set loads [buffer_groups $loads $fanout $tree_buffer $kind]
+  }
+  move_loads $loads $net
+}
+
+# A group's root drives one sg13g2_buf_8 beside it, which drives the leaf
+# buffers of up to eight sinks each.
+proc group_tree {output loads kind} {
+  global fanout leaf_buffer tree_buffer group_sinks
+  dict set group_sinks [$output getInst] $loads
+  set leaf_inputs [buffer_groups $loads $fanout $leaf_buffer ${kind}_leaf]
+  lassign [location $output] x y
+  set name   [new_name ${kind}_group]
+  set buffer [place_cell $tree_buffer $name $x $y]
+  set net    [clock_net $name]
+  [$buffer findITerm X] connect $net
+  move_loads $leaf_inputs $net
+  move_loads [list [$buffer findITerm A]] [$output getNet]
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Trunk from the port: one sg13g2_buf_8 at the pin, so that the port's driver
+# sees a single input, then segments of at most 700 um to the given point.
+proc trunk {port to_x to_y kind} {
+  global block dbu
+  set bterm [$block findBTerm $port]
+  set box   [[lindex [$bterm getBPins] 0] getBBox]
+  set core  [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  set length [expr {abs($to_x - $x) + abs($to_y - $y)}]
+  set steps  [expr {max(1, int(ceil($length / 700.0)))}]
+  set net    [$bterm getNet]
+  set loads  [loads_of $net]
+  for {set step 0} {$step <= $steps} {incr step} {
+    set fraction [expr {double($step) / $steps}]
+    set name   [new_name ${kind}_trunk]
+    set buffer [place_cell sg13g2_buf_8 $name [expr {$x + ($to_x - $x) * $fraction}] [expr {$y + ($to_y - $y) * $fraction}]]
+    [$buffer findITerm A] connect $net
+    set net [clock_net $name]
+    [$buffer findITerm X] connect $net
+  }
+  move_loads $loads $net
+  return $net
+}
+
+# ==============================================================================
+# clk: gates, groups and top tree
+# ==============================================================================
+
+set clk_net [[$block findBTerm clk] getNet]
+set gates   {}
+set free    {}
+foreach iterm [loads_of $clk_net] {
+  if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gates [$iterm getInst]
+  } else {
+    lappend free $iterm
+  }
+}
+
+# Each gate keeps its first group of 64 sinks and is cloned for the others.
+# A clone shares the enable and scan enable nets.
+set group_roots {}
+set clones 0
+foreach gate $gates {
+  set output [$gate findITerm GCLK]
+  set groups [partition [loads_of [$output getNet]] $group_size]
+  set first 1
+  foreach group $groups {
+    lassign [centroid $group] x y
+    if {$first} {
+      set first 0
+      $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      set root $gate
+    } else {
+      set root [place_cell sg13g2_slgcp_1 [new_name clock_gate_clone] $x $y]
+      foreach pin {CLK GATE SCE} {
+        [$root findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [clock_net [$root getName]]
+      [$root findITerm GCLK] connect $net
+      move_loads $group $net
+      incr clones
+    }
+    group_tree [$root findITerm GCLK] $group clk
+    lappend group_roots [$root findITerm CLK]
+  }
+}
+
+# Registers and macros without a gate get a group buffer in the gate's place
+set group_inputs [buffer_groups $free $group_size $tree_buffer clk_root]
+foreach input $group_inputs {
+  set buffer [$input getInst]
+  group_tree [$buffer findITerm X] [loads_of [[$buffer findITerm X] getNet]] clk
+}
+move_loads $group_inputs $clk_net
+lappend group_roots {*}$group_inputs
+
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set clk_root [trunk clk $centre_x $centre_y clk]
+top_tree $clk_root [loads_of $clk_root] clk_top
+
+# ==============================================================================
+# hclk: the slave and bridge at the north edge
+# ==============================================================================
+
+set hclk_net   [[$block findBTerm hclk] getNet]
+set hclk_loads [loads_of $hclk_net]
+set hclk_roots [buffer_groups $hclk_loads $group_size $tree_buffer hclk_root]
+foreach input $hclk_roots {
+  set buffer [$input getInst]
+  group_tree [$buffer findITerm X] [loads_of [[$buffer findITerm X] getNet]] hclk
+}
+move_loads $hclk_roots $hclk_net
+lassign [centroid $hclk_roots] hclk_x hclk_y
+set hclk_root [trunk hclk $hclk_x $hclk_y hclk]
+top_tree $hclk_root [loads_of $hclk_root] hclk_top
+
+detailed_placement
+
+# ==============================================================================
+# Balancing
+# ==============================================================================
+
+# The constraints are read again only once the tree is final, since a port
+# delay that refers to a register pin cannot be replaced afterwards.
+set_propagated_clock [all_clocks]
+
+proc sta_pin {iterm} {
+  return [get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+# Latest clock arrival of a rising edge at the slow corner, in ns
+proc slow_arrival {iterm} {
+  set vertex [lindex [[sta_pin $iterm] vertices] end]
+  set paths  [$vertex path_iterator rise max]
+  set latest -1.0
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ \S+ \^ \(clock prop\)} [$path tag]]} {
+      set latest [expr {max($latest, [$path arrival] * 1e9)}]
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Each group whose latest sink lies a pad delay or more ahead of the latest
+# sink of its clock gets pad buffers in front of its root, so the insertion
+# delay stays where the deepest group sets it.
+proc group_arrivals {} {
+  global group_sinks
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set arrivals [dict create]
+  dict for {root sinks} $group_sinks {
+    set times {}
+    foreach sink $sinks {
+      lappend times [slow_arrival $sink]
+    }
+    dict set arrivals $root [tcl::mathfunc::max {*}$times]
+  }
+  return $arrivals
+}
+
+proc root_input {root} {
+  foreach pin {CLK A} {
+    if {[set iterm [$root findITerm $pin]] != "NULL"} {
+      return $iterm
+    }
+  }
+}
+
+proc domain_of {root} {
+  return [expr {[string match hclk* [$root getName]] ? "hclk" : "clk"}]
+}
+
+# A pad is counted at 0.12 ns, a little above a loaded sg13g2_buf_4 at the
+# slow corner, so that no group overtakes the deepest one.
+set pad_delay 0.12
+set pads_added 0
+set arrivals [group_arrivals]
+set latest [dict create clk 0.0 hclk 0.0]
+dict for {root time} $arrivals {
+  set domain [domain_of $root]
+  dict set latest $domain [expr {max([dict get $latest $domain], $time)}]
+}
+for {set round 0} {$round < 3} {incr round} {
+  set added 0
+  dict for {root time} $arrivals {
+    set count [expr {int(([dict get $latest [domain_of $root]] - $time) / $pad_delay)}]
+    if {$count <= 0} {
+      continue
+    }
+    set input [root_input $root]
+    set net   [$input getNet]
+    lassign [location $input] x y
+    $input disconnect
+    for {set index 0} {$index < $count} {incr index} {
+      set name   [new_name clock_pad]
+      set buffer [place_cell $pad_buffer $name $x $y]
+      [$buffer findITerm A] connect $net
+      set net [clock_net $name]
+      [$buffer findITerm X] connect $net
+    }
+    $input connect $net
+    incr added $count
+  }
+  puts "balancing round $round: $added pad buffers"
+  incr pads_added $added
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
+  set arrivals [group_arrivals]
+}
+
+set tree_seconds [expr {[clock seconds] - $start}]
+
+# ==============================================================================
+# Tree report
+# ==============================================================================
+
+proc cell_area {inst} {
+  global dbu
+  set master [$inst getMaster]
+  return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+
+proc standard_cell_area {} {
+  global block
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      set area [expr {$area + [cell_area $inst]}]
+    }
+  }
+  return $area
+}
+
+set rpt [open $report w]
+puts $rpt "== Clock tree cells\n"
+puts $rpt [format "%-24s %8s %12s" kind cells "area um2"]
+set kind_area [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)_[0-9]+$} [$inst getName] -> kind] && [dict exists $cell_count $kind]} {
+    dict set kind_area $kind [expr {([dict exists $kind_area $kind] ? [dict get $kind_area $kind] : 0.0) + [cell_area $inst]}]
+  }
+}
+foreach kind [lsort [dict keys $cell_count]] {
+  puts $rpt [format "%-24s %8d %12.1f" $kind [dict get $cell_count $kind] [dict get $kind_area $kind]]
+}
+puts $rpt [format "%-24s %8d" "clock gates" [llength $gates]]
+puts $rpt [format "%-24s %8d" "sink groups" [llength $group_roots]]
+
+# Insertion delay and skew over every sink, macros included
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+puts $rpt "\n== Clock arrival at the slow corner, placement parasitics\n"
+puts $rpt [format "%-8s %8s %10s %10s %10s %10s %16s" domain sinks earliest mean latest skew "macro pins"]
+foreach domain {clk hclk} {
+  set times {}
+  set macro_times {}
+  dict for {root sinks} $group_sinks {
+    if {[domain_of $root] ne $domain} {
+      continue
+    }
+    foreach sink $sinks {
+      set time [slow_arrival $sink]
+      lappend times $time
+      if {[[[$sink getInst] getMaster] getType] eq "BLOCK"} {
+        lappend macro_times $time
+      }
+    }
+  }
+  set macro_range [expr {[llength $macro_times] ? [format "%.3f to %.3f" [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]] : "none"}]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest   [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts $rpt [format "%-8s %8d %10.3f %10.3f %10.3f %10.3f %16s" $domain [llength $times] $earliest $mean $latest \
+    [expr {$latest - $earliest}] $macro_range]
+}
+close $rpt
+
+# ==============================================================================
+# Repair with the tree
+# ==============================================================================
+
+# Port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc_strict $flow_sdc
+estimate_parasitics -placement
+
+# The gate clones share their enables, which may now exceed the fanout limit
+repair_design
+repair_timing -setup -repair_tns 100
+
+# Hold at the SRAM inputs is met by delay cells at the macro pins. The margin
+# covers the difference between placement estimates and extraction.
+set hold_margin 0.08
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold [$inst getName]]} {
+    lappend hold_cells $inst
+  }
+}
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+check_macros
+check_supplies
+check_constraints $report
+
+# ==============================================================================
+# Timing and hold cells
+# ==============================================================================
+
+estimate_parasitics -placement
+set rpt [open $report a]
+puts $rpt "\n== Timing after repair, propagated clocks, placement parasitics\n"
+puts $rpt [format "%-8s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $rpt [format "%-8s %10.3f %12.3f %10.3f %12.3f" $corner \
+    [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+    [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+    [expr {1e9 * [sta::worst_slack_scene $scene min]}] \
+    [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+}
+
+set hold_area 0.0
+set hold_masters [dict create]
+foreach inst $hold_cells {
+  set hold_area [expr {$hold_area + [cell_area $inst]}]
+  dict incr hold_masters [[$inst getMaster] getName]
+}
+set cell_area_total [standard_cell_area]
+puts $rpt "\n== Hold repair cells, margin $hold_margin ns\n"
+dict for {master count} $hold_masters {
+  puts $rpt [format "%-28s %8d" $master $count]
+}
+puts $rpt [format "%-28s %8d" "total" [llength $hold_cells]]
+puts $rpt [format "%-28s %12.1f um2" "area" $hold_area]
+puts $rpt [format "%-28s %12.1f um2" "standard cells" $cell_area_total]
+puts $rpt [format "%-28s %12.2f %%" "share" [expr {100.0 * $hold_area / $cell_area_total}]]
+close $rpt
+
+# Hold at the SRAM input pins, where the delay cells sit
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+      lappend macro_pins [sta_pin $iterm]
+    }
+  }
+}
+set rpt [open $report a]
+puts $rpt "\n== Hold at SRAM input pins\n"
+puts $rpt [format "%-8s %10s" corner "worst ns"]
+foreach corner {slow fast} {
+  tee -variable log -quiet "report_checks -path_delay min -scenes $corner -to {$macro_pins} -format end -group_path_count 1 -endpoint_path_count 1 -digits 3"
+  set worst [lindex [regexp -all -inline -- {-?[0-9]+\.[0-9]+ \((?:MET|VIOLATED)\)} $log] 0]
+  puts $rpt [format "%-8s %10s" $corner [lindex $worst 0]]
+}
+puts $rpt ""
+puts $rpt [format "%-28s %12d s" "tree run time" $tree_seconds]
+puts $rpt [format "%-28s %12d s" "stage run time" [expr {[clock seconds] - $start}]]
+close $rpt
+report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 3 >> $report
+report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} -digits 3 >> $report
+
+# ==============================================================================
+# Picture and database
+# ==============================================================================
+
+write_stage 6_cts
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 1600 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $flow_dir/reports/6_cts.png
+puts [exec cat $report]
