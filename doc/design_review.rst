@@ -16,8 +16,8 @@ held, its severity, the fix and what covers it. Bench runs are named by their
 ``+test`` argument. Assertions are in the RTL and are checked in every bench
 run. The status column says whether the covering test has passed on the
 current design (commit of the bench's last change, runs/README.rst). DR-7
-has the hold at the macro pins after placement (run 2) but not yet the delay
-cells. DR-8 waits for the clock tree. DR-10 waits for the final database. For
+and DR-8 rest on the clock tree trial of run 3, on an earlier placed database
+with placement parasitics, and are measured again after routing. DR-10 waits for the final database. For
 DR-12 no case yet requests the full 159 samples (the largest is 156), so the
 full window is not exercised. DR-13 applies only at 3 lanes, which were not
 chosen; the lane's slot counter handles it and the lane bench ran it at 3
@@ -41,9 +41,9 @@ DR-5   Stale samples after a core reset enter the  serious   With no request out
        restarted run                                         dropped and counted; the acquisition buffer must
                                                              drop its response on reset (interface, 3.2)
 DR-6   Unit estimates undercount multipliers       serious   Estimates recounted; first synthesis sets LANES     First-synthesis count, runs/                    done
-DR-7   SRAM input hold of about 1.05 ns at the     serious   Macros clocked level with their registers; delay    Hold at macro pins after placement, slow and    open
+DR-7   SRAM input hold of about 1.05 ns at the     serious   Macros clocked level with their registers; delay    Hold at macro pins after placement, slow and    passes
        slow corner is not met by clock lead                  cells between pin registers and macro pins          fast corners, runs/
-DR-8   Clock budget too small for gates and        serious   1.5 ns to the gates, 1.0 ns gate and three levels   Early tree trial on the placed netlist          open
+DR-8   Clock budget too small for gates and        serious   1.5 ns to the gates, 1.0 ns gate and three levels   Early tree trial on the placed netlist          passes
        leaves
 DR-9   Columns could not hold the macros with      minor     Columns of 830, 630 and 730 um; tables beside the   Floorplan check in CI                           passes
        keep-outs                                             filter

@@ -17,9 +17,12 @@ Run    Commit     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 =====  =========  ================  ========  ========  =========  ========  =====  ==========  ====================================
 1      pre-RTL    global placement  -0.545    -14.775   -0.491     n/a       n/a    1,107,379   run01_trial_placement.rst
 2      cd8863d    global placement  -0.325    -0.646    -0.544     n/a       n/a    1,105,441   run02_trial_placement.rst
+3      pre-RTL    clock tree        +0.016    0.000     +0.078     n/a       n/a    1,382,264   run03_cts_trial.rst
 =====  =========  ================  ========  ========  =========  ========  =====  ==========  ====================================
 
-Run 1 ran on the RTL of commit cd8863d before the views were made back to back and before the filter's coefficient
-select was registered; that RTL was not committed on its own. Hold is the
-worst hold slack at the slow corner before the tree, which the tree and hold
-repair address.
+Runs 1 and 3 ran on RTL that was not committed on its own. Run 1 had neither
+the filter's registered coefficient select nor the back-to-back views of
+commit cd8863d; run 3 had the first but not the second. Hold in runs 1 and 2
+is the worst hold slack at the slow corner before the tree. Hold in run 3 is
+the worst over both corners after repair, and its area includes the tree and
+the hold cells.
