@@ -10,13 +10,14 @@ in IHP SG13G2 on a yield-approved cell list, with a 120 MHz core clock, a
 
 ![Placed design, run 2](runs/place.png)
 
-The design is **not signed off**. The trial netlist is placed; the clock tree,
-routing and the complete sign-off run are still open.
+The design is **not signed off**. The trial netlist is placed and a clock
+tree trial has run; routing, GDS and the complete sign-off run are still open.
 
 ## Targets and results
 
-Figures come from commit cd8863d (placement, run 2) and from the bench and
-early sign-off runs of the commits named in runs/README.rst.
+Figures come from commit cd8863d (placement, run 2), from the clock tree
+trial of run 3 on an earlier database, and from the bench runs of the last
+commit; runs/README.rst names each run.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -27,8 +28,8 @@ early sign-off runs of the commits named in runs/README.rst.
 | Size | about 32,000 cells | 79,870 cells without mapper buffers | run 2 |
 | Utilization | 52% at start | 51.9% from synthesis | run 2 |
 | Outline | 1.5:1 | 2,472.00 x 1,648.08 um die (1.4999) | run 2 |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | not measured yet | |
-| Hold buffers | under 8% of cell area | not measured yet | |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | clk 2.494 ns and 0.260 ns, hclk 0.777 ns and 0.014 ns, placement parasitics | run 3 (trial) |
+| Hold buffers | under 8% of cell area | 1.67% | run 3 (trial) |
 | Static IR drop | 3% per rail | not measured yet | |
 | Cell list | approved cells only | synthesis on the restricted views | run 2 |
 
@@ -50,9 +51,10 @@ Closed:
   early sign-off run in CI.
 
 Open:
-- Mutants and coverage: mutants are run but not yet at their bars.
-- Clock trees, hold repair at the SRAM pins, routing, GDS and the complete
-  sign-off run.
+- Mutants pass their bars in CI with five survivors that still need better
+  tests; coverage is not yet measured.
+- Clock trees on the current RTL after routing, routing, GDS and the
+  complete sign-off run.
 - Power grid sizing from measured power, IR drop, and the hand-off views.
 
 ## Building
