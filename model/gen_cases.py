@@ -233,9 +233,16 @@ def make_cases():
     small = Case("small", 4, 12.0, 45.0,
                  [radial_tile(45), radial_tile(250)],
                  (1, 700), 2)
+    # Edge tile 3 is a 6.4 mm square whose view 0 window ends at channel 510
+    # after 17 words, and its corner (0, 31) falls less than 2^-10 of a channel
+    # below a channel boundary in view 0. Tile 4 is clipped to 128 words away
+    # from both detector ends. Tile 5 lies beyond the U range on views 0 and 2.
+    # The boundary tile stays last.
     edge = Case("edge", 3, 0.0, 90.0,
                 [radial_tile(90, 128.0, 1.0), radial_tile(90, 96.0, 0.5),
-                 radial_tile(0, 20.0, 1.5, 1.5), boundary_tile(TILE_START_MM)],
+                 radial_tile(0, 20.0, 1.5, 1.5),
+                 radial_tile(90, 113.24665, 0.1, 0.1), radial_tile(30, 20.4165, 1.5, 2.0),
+                 radial_tile(0, 240.0, 0.5), boundary_tile(TILE_START_MM)],
                 (1, 64), 3)
     single = Case("single", 1, 30.0, 0.0,
                   [radial_tile(360 * t / 258 + 0.7 * (t % 5), TILE_START_MM + 0.25 * (t % 11))
@@ -337,19 +344,39 @@ def summarize(case, result, filtered_saturation):
               f"(phantom {WALL_MM:.2f} mm along the radius)")
 
 
+def last_word_pixel(coefficients, window, i, j):
+    """True if pixel (i, j) reads the last word of the window."""
+    u, n = coefficients.pixel(i, j)
+    if not (model.U_LOW <= u < model.U_HIGH and 0 <= n < model.U_HIGH):
+        return False
+    c = (n * model.reciprocal(u)) >> 30
+    return c < 1 << 17 and (c >> 8) - window.w0 == window.words - 1
+
+
 def edge_situations(case, result, config):
     """Limit situations in the edge case, as (name, found)."""
     views = [window for tile_windows in result.windows for window in tile_windows]
     low = any(w.words and w.w0 == 0 for w in views)
     high = any(w.words and w.w0 + w.words - 1 == 510 for w in views)
 
-    outside = False
-    for tile in case.tiles:
-        for cv, sv in model.view_directions(config):
+    outside, none_inside, near_boundary, last_word = False, False, False, False
+    for tile, tile_windows in zip(case.tiles, result.windows):
+        for (cv, sv), window in zip(model.view_directions(config), tile_windows):
             coefficients = model.pixel_coefficients(tile, cv, sv, config)
+            inside = 0
             for i, j in model.CORNERS:
-                u = coefficients.pixel(i, j)[0]
-                outside |= not model.U_LOW <= u < model.U_HIGH
+                u, n = coefficients.pixel(i, j)
+                if model.U_LOW <= u < model.U_HIGH:
+                    inside += 1
+                    if 0 <= n < u:
+                        near_boundary |= u - (512 * n) % u < u >> 10
+            outside |= inside < 4
+            none_inside |= inside == 0
+            if window.count == 159:
+                last_word |= any(last_word_pixel(coefficients, window, i, j)
+                                 for j in range(model.TILE_LINES)
+                                 for i in range(model.TILE_PIXELS_I))
+    short_tail = any(0 < w.words < 23 and w.w0 + w.words - 1 == 510 for w in views)
 
     tile = case.tiles[-1]
     cv, sv = model.view_directions(config)[0]
@@ -366,6 +393,10 @@ def edge_situations(case, result, config):
         ("window over 128 words", any(w.clipped for w in views)),
         ("line 0 exactly at channel 256.0", exact),
         ("corner outside the U range", outside),
+        ("no corner in the U range", none_inside),
+        ("corner under 2^-10 channel below a channel boundary", near_boundary),
+        ("window under 23 words ending at channel 510", short_tail),
+        ("159 samples and a pixel in the last word", last_word),
     ]
     print(f"  line 0 of the last tile in view 0: lane coordinate below 256.0 on {below} of 64 pixels")
     return situations

@@ -2024,14 +2024,30 @@ module fanbeam_tb;
   task automatic test_edge();
     logic [31:0] clips;
     int          wide;
+    int          full;
+    int          silent;
 
     load_case("edge");
     acquisition_default();
     program_registers(1'b1);
     acquisition_random();
+
+    // the case holds a full 159-sample request and a tile whose views are all empty
+    full = 0;
+    for (int r = 0; r < case_request_count; r++)
+      if (case_requests[r][7:0] == 8'd159)
+        full++;
+    silent = 0;
+    for (int t = 0; t < case_tile_count; t++)
+      if (tile_request_count[t] == 0)
+        silent++;
+    note($sformatf("edge: %0d requests of 159 samples, %0d tiles without a request", full, silent));
+    if (full == 0 || silent == 0)
+      fail("edge case lacks a 159-sample request or a tile without requests");
+
     run_tiles(case_tile_count, "edge");
 
-    // the case clips one window to 128 words; a 128-word window that was not clipped would not count
+    // the case clips windows to 128 words; a 128-word window that was not clipped would not count
     wide = 0;
     for (int v = 0; v < case_tile_count * case_num_views; v++)
       if (case_views[3 * v + 1] == 32'd128)
