@@ -17,9 +17,7 @@ held, its severity, the fix and what covers it. Bench runs are named by their
 run. The status column says whether the covering test has passed on the
 current design (commit of the bench's last change, runs/README.rst). DR-7
 and DR-8 rest on the clock tree trial of run 3, on an earlier placed database
-with placement parasitics, and are measured again after routing. DR-10 waits for the final database. For
-DR-12 no case yet requests the full 159 samples (the largest is 156), so the
-full window is not exercised. DR-13 applies only at 3 lanes, which were not
+with placement parasitics, and are measured again after routing. DR-10 waits for the final database. DR-13 applies only at 3 lanes, which were not
 chosen; the lane's slot counter handles it and the lane bench ran it at 3
 lanes.
 
@@ -51,7 +49,7 @@ DR-10  52% utilization not told from the final     minor     52% is the starting
        figure                                                are reported
 DR-11  Acquisition budget stated for 2 lanes only  minor     Budget given for any lane count (specification,     ``workload``, ``slow_acquisition``              passes
                                                              4.4)
-DR-12  A 128-word window needs 159 samples         minor     Up to 159 samples requested                         ``edge`` (pixel in a full window's last word)   open
+DR-12  A 128-word window needs 159 samples         minor     Up to 159 samples requested                         ``edge`` (pixel in a full window's last word)   passes
 DR-13  At 3 lanes slot 2,048 wraps to pixel        minor     The slot past pixel 2,047 carries no update         Lane assertion; 3 lanes not chosen              n/a
        (0, 0)
 R2-1   A tile outside the fan gives an empty       serious   No request for an empty window; the view adds 0;    ``edge`` (empty-window view)                    passes

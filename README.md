@@ -51,8 +51,8 @@ Closed:
   early sign-off run in CI.
 
 Open:
-- Mutants pass their bars in CI with five survivors that still need better
-  tests; coverage is not yet measured.
+- Mutants pass their bars in CI (runs/mutants.rst lists the three
+  survivors); coverage is not yet measured.
 - Clock trees on the current RTL after routing, routing, GDS and the
   complete sign-off run.
 - Power grid sizing from measured power, IR drop, and the hand-off views.
