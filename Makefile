@@ -113,6 +113,26 @@ place:     $(FLOW_DIR)/5_place.stamp
 cts:       $(FLOW_DIR)/6_cts.stamp
 
 # ==============================================================================
+# Routing and final layout
+# ==============================================================================
+
+.PHONY: grt route final
+
+$(eval $(call stage,7_grt,6_cts,grt,))
+$(eval $(call stage,8_route,7_grt,drt,))
+
+# The final stage also streams final.gds with KLayout
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/8_route.stamp flow/final.tcl $(STAGE_INPUTS) FORCE
+	@mkdir -p $(FLOW_DIR)/logs
+	$(STAMP) $@ -i $(FLOW_DIR)/8_route.odb flow/final.tcl $(STAGE_INPUTS) \
+	  -o $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds -- \
+	  $(OPENROAD) -log $(FLOW_DIR)/logs/final.log flow/final.tcl
+
+grt:   $(FLOW_DIR)/7_grt.stamp
+route: $(FLOW_DIR)/8_route.stamp
+final: $(FLOW_DIR)/final.stamp
+
+# ==============================================================================
 # Checks
 # ==============================================================================
 

@@ -18,6 +18,7 @@ Run    Commit     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 1      pre-RTL    global placement  -0.545    -14.775   -0.491     n/a       n/a    1,107,379   run01_trial_placement.rst
 2      cd8863d    global placement  -0.325    -0.646    -0.544     n/a       n/a    1,105,441   run02_trial_placement.rst
 3      pre-RTL    clock tree        +0.016    0.000     +0.078     n/a       n/a    1,382,264   run03_cts_trial.rst
+4      4c216b5    global route      -0.223    -1.378    -0.038     0         n/a    n/a         run04_global_route.rst
 =====  =========  ================  ========  ========  =========  ========  =====  ==========  ====================================
 
 Runs 1 and 3 ran on RTL that was not committed on its own. Run 1 had neither
@@ -25,4 +26,6 @@ the filter's registered coefficient select nor the back-to-back views of
 commit cd8863d; run 3 had the first but not the second. Hold in runs 1 and 2
 is the worst hold slack at the slow corner before the tree. Hold in run 3 is
 the worst over both corners after repair, and its area includes the tree and
-the hold cells.
+the hold cells. Run 4 gives the figures after repair at global route; hold
+is the fast corner's. Its clock tree reads 0.717 ns of skew on global-route
+parasitics, so it does not meet the tree targets there.

@@ -10,8 +10,10 @@ in IHP SG13G2 on a yield-approved cell list, with a 120 MHz core clock, a
 
 ![Placed design, run 2](runs/place.png)
 
-The design is **not signed off**. The trial netlist is placed and a clock
-tree trial has run; routing, GDS and the complete sign-off run are still open.
+The design is **not signed off**. The trial netlist is placed, the clock tree
+is built and the design is routed globally without overflow (run 4), but
+setup and hold are not yet met at global route, and detailed routing, GDS and
+the complete sign-off run are still open.
 
 ## Targets and results
 
@@ -53,8 +55,10 @@ Closed:
 Open:
 - Mutants pass their bars in CI (runs/mutants.rst lists the three
   survivors); coverage is not yet measured.
-- Clock trees on the current RTL after routing, routing, GDS and the
-  complete sign-off run.
+- The clock tree loses its balance on global-route parasitics (0.717 ns of
+  skew, run 4); setup misses by 0.223 ns at the slow corner and hold by
+  0.038 ns at the fast corner after repair. Detailed routing, fill, GDS and
+  the complete sign-off run have not run.
 - Power grid sizing from measured power, IR drop, and the hand-off views.
 
 ## Building
