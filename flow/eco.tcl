@@ -142,8 +142,6 @@ puts "tie cells added for split tie nets: $split_ties"
 # repair_timing takes them on a routed design of its own accord.
 est::set_parasitics_src placement
 
-# Buffer removal is skipped, since its slew estimate crashed on extracted
-# parasitics (rsz::Resizer::stitchTrees).
 repair_design -slew_margin 10 -cap_margin 10
 
 # The resizer judges a net by its Steiner estimate, which can lie inside the
@@ -154,6 +152,8 @@ dict for {name net} $electrical_nets {
   rsz::repair_net_cmd $net $max_length 50 50
 }
 puts "after repair_design\n[join [timing_rows] "\n"]"
+# Buffer removal is skipped, since its slew estimate crashed on extracted
+# parasitics (rsz::Resizer::stitchTrees).
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03
 

@@ -24,9 +24,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ==============================================================================
 
-# Starting strap sizes, to be replaced by the ones the specification derives
-# from the workload's power and the 3% drop. TopMetal1 straps are the block's
-# supply pins, and Metal5 straps tie the grid across the SRAMs.
+# Strap sizes as the specification, section 7.4, derives them from the
+# workload current measured on the routed design: the TopMetal1 straps, the
+# block's supply pins fed only at the north and south edges, give most of
+# the drop and carry a few percent of their current limit, and the Metal1
+# rails between via stacks give almost none. The sizes are kept, for the
+# chip grid's via landings and its own share of the 3% drop (section 7.4).
+# Metal5 straps tie the grid across the SRAMs.
 set rail_width      0.44
 set metal5_width    1.20
 set metal5_pitch    75.60

@@ -86,3 +86,9 @@ load_ff   = 20
 [[goal]]
 figure = "bench_cycles_per_view"
 max    = 1024
+
+# outline fixed at RTL freeze, 2,472.00 x 1,648.08 um
+[[goal]]
+figure = "die_area_um2"
+min    = 4074000
+max    = 4074100
