@@ -202,7 +202,7 @@ flow-ci: place check-floorplan
 # Checks on the final layout
 # ==============================================================================
 
-.PHONY: check-clock-final check-hold-final check-outline check-cells check-tm2 check-scan check-xstate
+.PHONY: check-clock-final check-hold-final check-outline check-cells check-tm2 check-scan check-xstate check-latency
 
 # Frozen at RTL freeze with the outline of the specification, section 9
 OUTLINE_DIE   ?= 2472.00x1648.08
@@ -244,6 +244,15 @@ check-xstate: final
 	$(PYTHON) scripts/xcheck.py --netlist $(XSTATE_NETLIST) --work $(BUILD_DIR)/xcheck \
 	  | tee $(FLOW_DIR)/reports/xcheck.txt
 
+# Pixel update latency on the RTL, from a slot's issue to its bank write,
+# against the requirements' limit of 20 cycles
+LATENCY_LIMIT ?= 20
+
+check-latency:
+	@mkdir -p $(FLOW_DIR)/reports
+	$(PYTHON) scripts/latency.py --work $(BUILD_DIR)/latency --limit $(LATENCY_LIMIT) --threads 4 \
+	  --run +test=workload --run "+test=single +seed=11" | tee $(FLOW_DIR)/reports/latency.txt
+
 # ==============================================================================
 # Clean
 # ==============================================================================
@@ -284,26 +293,76 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_place.odb -j 4 --out $(SIGNOFF_OUT)/early
 
 # The test command of the README.
-ci: model bench coverage mutants flow-ci early
+ci: model bench coverage mutants check-latency flow-ci early
 
 # ==============================================================================
 # Hand-off views
 # ==============================================================================
 
-.PHONY: handoff
+.PHONY: handoff check-abstract check-pins check-models check-handoff-sdc timing-tables
 
-HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_DIR        := $(BUILD_DIR)/handoff
+SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/fanbeam/parasitics
+SIGNOFF_LIBERTY    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# The timing models come from the functional constraints without the driving
-# cells, one corner in each session.
+# The SPEFs are sign-off's own extraction, and the SDCs take their reference
+# pins from it, so the views follow a sign-off run. The timing models are
+# written one corner in each session, from sign-off's reading of the func
+# constraints without driving cells, and read the flow's extraction, which equals
+# sign-off's but for the hierarchy divider that OpenSTA's netlist reader
+# needs.
 handoff: final
-	@mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_DIR)/model.sdc
-	for corner in slow fast ; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/model.sdc \
-	    $(OPENROAD) -log $(FLOW_DIR)/logs/handoff_$$corner.log flow/handoff.tcl || exit 1 ; \
+	@test -f $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef || \
+	  { echo "handoff: no sign-off parasitics in $(SIGNOFF_PARASITICS), run make signoff first"; exit 1; }
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/celllist $(BUILD_DIR)/handoff_work
+	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) -log $(FLOW_DIR)/logs/handoff.log flow/handoff.tcl
+	for corner in $(HANDOFF_CORNERS) ; do \
+	  cp $(SIGNOFF_PARASITICS)/$$corner.spef $(HANDOFF_DIR)/fanbeam_$$corner.spef || exit 1 ; \
 	done
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	HANDOFF_DATABASE=$(FINAL_DB) HANDOFF_PARASITICS=$(SIGNOFF_PARASITICS) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_LIBERTY=$(SIGNOFF_LIBERTY) openroad -no_init -exit scripts/handoff_sdc.tcl
+	grep -v '^set_driving_cell' constraints/func.sdc > $(BUILD_DIR)/handoff_work/model.sdc
+	for corner in slow typ fast ; do \
+	  spef=$(FLOW_DIR)/final_$$corner.spef ; test $$corner != typ || spef=$(FLOW_DIR)/final.spef ; \
+	  MODEL_NETLIST=$(FINAL_NETLIST) MODEL_CORNER=$$corner MODEL_SPEF=$$spef \
+	    MODEL_SDC=$(BUILD_DIR)/handoff_work/model.sdc MODEL_LIB=$(HANDOFF_DIR)/fanbeam_$$corner.lib \
+	    MODEL_MIN_LIB=$(HANDOFF_DIR)/fanbeam_$${corner}_min.lib MODEL_THREADS=$(THREADS) \
+	    sta -no_init -exit scripts/write_model.tcl || exit 1 ; \
+	done
+	CLOCK_DATABASE=$(FINAL_DB) CLOCK_PARASITICS=$(SIGNOFF_PARASITICS) CLOCK_LIBERTY=$(SIGNOFF_LIBERTY) \
+	  CLOCK_REPORT=$(SIGNOFF_OUT)/fanbeam/report.json openroad -no_init -exit scripts/clock_arrivals.tcl \
+	  | tee $(HANDOFF_DIR)/clock_arrivals.txt
+	cp scripts/celllist.py scripts/check_cells.py $(KIT_DIR)/approved_cells.txt $(HANDOFF_DIR)/celllist/
+	openroad -python -no_init -exit scripts/pin_table.py --lef $(HANDOFF_DIR)/fanbeam.lef \
+	  --database $(FINAL_DB) --output $(HANDOFF_DIR)/pins.rst
+
+check-abstract:
+	openroad -python -no_init -exit scripts/check_abstract.py --lef $(HANDOFF_DIR)/fanbeam.lef \
+	  --database $(FINAL_DB) --gds $(FINAL_GDS) | tee $(FLOW_DIR)/reports/check_abstract.txt
+
+# The pin table of the integration notes is a generated file, which must equal
+# the one of this layout.
+check-pins:
+	diff doc/pins.rst $(HANDOFF_DIR)/pins.rst && echo "PASS doc/pins.rst equals the table of this abstract"
+
+check-models:
+	$(PYTHON) scripts/check_models.py --models $(HANDOFF_DIR) --flow $(FLOW_DIR) \
+	  --sdc $(BUILD_DIR)/handoff_work/model.sdc --work $(BUILD_DIR)/check_models --threads 4 \
+	  | tee $(FLOW_DIR)/reports/check_models.txt
+
+# Flow against sign-off at the same endpoints, and sign-off's worst endpoints
+# by class
+timing-tables:
+	env SLACKS_DATABASE=$(FINAL_DB) SLACKS_SPEF_BASE=$(FLOW_DIR)/final SLACKS_OUT=$(FLOW_DIR)/reports/flow_slacks.tsv \
+	  $(OPENROAD) -log $(FLOW_DIR)/logs/flow_slacks.log scripts/flow_slacks.tcl
+	$(PYTHON) scripts/timing_tables.py --signoff $(SIGNOFF_OUT)/fanbeam --flow $(FLOW_DIR)/reports/flow_slacks.tsv \
+	  | tee $(FLOW_DIR)/reports/timing_tables.txt
+
+check-handoff-sdc:
+	$(PYTHON) scripts/check_handoff_sdc.py --sdc-dir $(HANDOFF_DIR) --netlist $(HANDOFF_DIR)/fanbeam.v \
+	  --signoff $(SIGNOFF_OUT)/fanbeam --liberty $(SIGNOFF_LIBERTY) --jobs 4 --log-dir $(BUILD_DIR)/check_handoff_sdc \
+	  | tee $(FLOW_DIR)/reports/check_handoff_sdc.txt
 
 # ==============================================================================
 # Complete sign-off
@@ -314,8 +373,12 @@ handoff: final
 # Every own check runs even when an earlier one fails. A failing check whose
 # name stands as a key in signoff/pending is open, any other fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
-OWN_CHECKS := check-clock-final check-hold-final check-outline check-cells check-tm2 check-scan check-xstate
+OWN_CHECKS := check-clock-final check-hold-final check-outline check-cells check-tm2 check-scan check-xstate \
+              check-latency
 
+HANDOFF_CHECKS := check-abstract check-pins check-models check-handoff-sdc timing-tables
+
+# The hand-off views follow the sign-off run, and their checks follow them.
 signoff: final
 	@failed="" ; opened="" ; \
 	for check in $(OWN_CHECKS) ; do \
@@ -324,6 +387,13 @@ signoff: final
 	  else failed="$$failed $$check" ; fi ; \
 	done ; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed signoff" ; \
+	if $(MAKE) --no-print-directory handoff ; then \
+	  for check in $(HANDOFF_CHECKS) ; do \
+	    if $(MAKE) --no-print-directory $$check ; then continue ; fi ; \
+	    if grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null ; then opened="$$opened $$check" ; \
+	    else failed="$$failed $$check" ; fi ; \
+	  done ; \
+	else failed="$$failed handoff" ; fi ; \
 	echo "own checks open:$${opened:- none}" ; \
 	echo "failed:$${failed:- none}" ; \
 	test -z "$$failed"

@@ -6,17 +6,163 @@
 fanbeam Integration Notes
 ==========================
 
-1. Placement in the chip
-========================
+``fanbeam`` is one flat hardened block in IHP SG13G2. It is delivered as a
+GDS, a LEF abstract, a netlist, Liberty timing models, SPEF, one SDC per mode
+and the cell-list script, all written by ``make handoff`` from the final
+layout. The figures in these notes come from the release run named in the
+README, and the sign-off figures from its ``signoff run``.
 
-``fanbeam`` is one hardened block with its signal pins on Metal2 and Metal3
-and its supply pins on TopMetal1. The projection and window-request pins are
-on the west edge facing the acquisition buffer, the result pins on the east
-edge facing the measurement processor, and the AHB pins with ``hclk`` and
-``hresetn`` on the north edge. ``clk``, ``rst_n`` and the scan pins sit at the
-middle of the south edge. TopMetal2 is left to the chip.
+1. Outline and layers
+=====================
 
-2. Acquisition buffer
+The block is a rectangle of 2,472.00 x 1,648.08 um (4,074,054 um2) with its
+origin at the lower-left corner. The core lies 15.36 um inside the west
+and east edges and 15.12 um inside the north and south edges.
+
+Signals are routed on Metal1 to Metal5, and the supply straps are on
+TopMetal1. The abstract covers Metal1 to TopMetal1 each with one obstruction
+over the whole block, around the pins. TopMetal2 carries nothing and is free
+for the chip.
+
+2. Pins
+=======
+
+Every signal pin is a 0.20 um wide rectangle on the die edge. The
+projection and window-request pins face the acquisition buffer on the west
+edge, the result pins face the measurement processor on the east edge, and
+the AHB pins with ``hclk`` and ``hresetn`` lie on the north edge. ``clk``,
+``rst_n``, the test pins and the scan pins sit in the middle third of the
+south edge. The following tables are generated from the abstract and give
+each bus's span along its edge.
+
+.. include:: pins.rst
+
+The inputs ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]`` and ``ahb_htrans[0]`` are
+not read by the block, and ``res_data[48]`` is tied low.
+
+The abstract carries no antenna figures, because OpenROAD writes none. Each
+used input faces one small gate at the pin (``sg13g2_buf_1`` or
+``sg13g2_dlygate4sd1_1``, 0.11 to 0.18 um2 of gate; ``clk`` and ``hclk`` an
+``sg13g2_buf_8`` of 0.73 um2), and each output is driven by a buffer with
+0.30 to 0.71 um2 of diffusion. Only ``scan_en`` has antenna diodes. A chip
+wire onto an input pin must therefore be protected by the chip's own
+antenna repair, counted against that gate area.
+
+3. Timing budgets
+=================
+
+Port delays are counted from the mean clock arrival at the block's
+registers of the pin's domain, which the hand-off SDC expresses as a
+``-reference_pin`` on the register nearest that mean at every corner. The
+following table gives the budget outside the block, as input or output
+delay, with the driver and load that the block is timed with.
+
+===================================  ======  =======  =========  ========  ======
+Pins                                 Clock   Period   Max delay  Min       Driver
+===================================  ======  =======  =========  ========  ======
+``proj_*``, ``win_ready`` (in)       clk     8.333    3.3 ns     0.0 ns    buf_2
+``proj_ready``, ``win_*`` (out)      clk     8.333    3.3 ns     0.0 ns    20 fF
+``res_ready`` (in)                   clk     8.333    4.5 ns     0.0 ns    buf_2
+``res_valid``, ``res_data`` (out)    clk     8.333    4.5 ns     0.0 ns    20 fF
+``ahb_*``, ``hresetn`` (in)          hclk    13.333   6.0 ns     0.0 ns    buf_2
+``ahb_hreadyout``, ``hresp``,
+``hrdata`` (out)                     hclk    13.333   6.0 ns     0.0 ns    20 fF
+``test_mode``, ``scan_en``,
+``scan_in`` (in, func)               both    8.333    2.0 ns     0.0 ns    buf_2
+``scan_in`` (in, shift)              clk     50.0     10.0 ns    0.0 ns    buf_2
+``scan_out`` (out, shift)            clk     50.0     10.0 ns    0.0 ns    20 fF
+``rst_n`` (in)                       none    -        8.0 ns     -         buf_2
+===================================  ======  =======  =========  ========  ======
+
+The driver is ``sg13g2_buf_2`` on every input, and the load 20 fF on every
+output. ``rst_n`` is bounded by a maximum delay of 8.0 ns to every register
+it reaches, without clock latency, and has no hold check. The clock
+uncertainty is 0.25 ns (``clk``) and 0.40 ns (``hclk``) for setup and
+0.05 ns for hold, and the derates are 5% early and late on cells and nets.
+
+Paths between ``clk`` and ``hclk`` are bounded by 8.0 ns without clock
+latency and have no hold check. Only the register bridge crosses, through
+two-flop synchronizers, so the chip needs no relation between the clocks.
+
+4. Clocks and resets
+====================
+
+``clk`` and ``hclk`` are asynchronous and may come from unrelated sources.
+``hresetn`` must be released in step with ``hclk``, as an AHB bus reset is.
+``rst_n`` may be asserted and released asynchronously, and is released
+inside the block through its synchronizer. The minimum reset lengths and
+the order of the two resets are given in the interface specification,
+section 6.
+
+The following table gives the clock insertion from the clock pin to the
+registers of each domain, the midpoint of early and late arrival, over
+every register and over the port registers (those that capture an input or
+launch an output through logic only). The neighbours' trees are balanced
+against the mean.
+
+=========  =====  ============  =====  =====  =====
+Corner     Clock  Registers     Min    Mean   Max
+=========  =====  ============  =====  =====  =====
+slow       clk    all (9,244)   1.842  1.985  2.130
+slow       clk    ports (395)   1.870  1.998  2.116
+slow       hclk   all (117)     0.681  0.695  0.708
+slow       hclk   ports (94)    0.681  0.696  0.708
+typical    clk    all (9,244)   1.144  1.238  1.347
+typical    clk    ports (395)   1.165  1.259  1.337
+typical    hclk   all (117)     0.428  0.437  0.446
+typical    hclk   ports (94)    0.428  0.437  0.445
+fast       clk    all (9,244)   0.735  0.811  0.897
+fast       clk    ports (395)   0.762  0.834  0.890
+fast       hclk   all (117)     0.289  0.294  0.299
+fast       hclk   ports (94)    0.289  0.294  0.299
+=========  =====  ============  =====  =====  =====
+
+The counts include the 13 clock pins of the SRAMs in ``clk``. The means
+equal sign-off's clock arrival figures. ``make handoff`` writes the table
+again as clock_arrivals.txt, with the latest arrival at each corner.
+
+5. Power
+========
+
+``VDD`` and ``VSS`` are brought out as upright TopMetal1 straps, 4.0 um wide,
+from y = 14.90 to 1,633.18 um. The 33 ``VDD`` straps start at x = 32.26 um and
+the 32 ``VSS`` straps at x = 70.06 um, each net at a pitch of 75.6 um, so the
+two alternate every 37.8 um. The chip's grid must join every strap at least
+at its north and south ends, or cross it with TopMetal2 straps and TopVia2
+arrays anywhere along it.
+
+At the workload of the bench's ``workload`` run, at the typical corner, the
+block takes 74.15 mW, of which 16.5 mW is clock and 13.6 mW the SRAMs. The
+static drop is 0.235% on ``VDD`` and 0.226% on ``VSS``, computed with the
+supply entering only at the straps' north and south ends. A denser feed
+gives less. The grid's sizes are derived in the specification, section 7.4.
+
+TopMetal2 may cross the block. The kit's rule TM2.bR asks for 5 um between
+two TopMetal2 lines where one is wider than 5 um and the two run side by
+side for more than 50 um. The block itself has no TopMetal2.
+
+6. Scan
+=======
+
+Every flip-flop is a scan flip-flop on one of eight chains, ``scan_in[k]`` to
+``scan_out[k]``, shifted at 20 MHz with ``test_mode`` and ``scan_en`` high.
+Both clocks are driven from one tester edge in shift. The following table
+gives the chain lengths.
+
+=======  =====  ==========================================================
+Chains   Flops  Contents
+=======  =====  ==========================================================
+0 to 2   1,169  ``clk`` flops
+3        1,168  116 ``hclk`` flops, the lockup latch, then 1,052 ``clk`` flops
+4 to 7   1,168  ``clk`` flops
+=======  =====  ==========================================================
+
+The lockup latch (``sg13g2_dllrq_1``) holds the last ``hclk`` bit for half a
+cycle, so the two trees need no balance in shift. ``test_mode`` bypasses the
+reset synchronizer to ``rst_n`` and opens the clock gates with ``scan_en``.
+Both test pins must be held low in operation.
+
+7. Acquisition buffer
 =====================
 
 The acquisition buffer must keep to the following rules, which the block
@@ -29,32 +175,68 @@ cannot check itself.
    no new request is outstanding. A stale sample that happens to carry the
    tags of a new request is taken as valid.
 3. For the full rate, its first sample follows the request within the
-   acquisition budget of the specification, section 4.4. A later answer
+   acquisition budget of the specification, section 9.4. A later answer
    slows the run and never corrupts it.
 
-3. Clocks and resets
-====================
-
-``clk`` and ``hclk`` are asynchronous and may come from unrelated sources.
-``hresetn`` must be released in step with ``hclk``, as an AHB bus reset is.
-``rst_n`` may be asynchronous. The minimum reset lengths are given in the
-interface specification, section 6.
-
-The clock insertion delays of both domains, for balancing with the
-neighbours' trees, are given with the hand-off views in the README.
-
-4. Power
+8. Views
 ========
 
-``VDD`` and ``VSS`` are brought out as upright TopMetal1 straps, 4 um wide,
-alternating at a pitch of 37.8 um across the whole block. The chip's grid
-must join every strap at least at its north and south ends. The static drop
-of the sign-off run is computed with the supply entering only there, so any
-denser feed, such as TopMetal2 straps crossing the block, gives less drop.
+``make handoff`` writes the following views to build/handoff/ from the final
+database and the sign-off run, and ``make signoff`` checks them against the
+layout and against sign-off.
 
-5. Hand-off views
-=================
+===============================  ======================  ===================
+View                             Corners and modes       Checked by
+===============================  ======================  ===================
+fanbeam.gds                      layout                  sign-off DRC, LVS
+fanbeam.lef                      abstract                ``check-abstract``
+fanbeam.v                        netlist                 sign-off
+fanbeam_<corner>.spef            slow, typical, fast     sign-off's own
+fanbeam_func.sdc,                func and shift          ``check-handoff-sdc``
+fanbeam_shift.sdc
+fanbeam_<corner>.lib,            func at slow, typical,  ``check-models``
+fanbeam_<corner>_min.lib         fast
+pins.rst, clock_arrivals.txt     notes                   ``check-pins``
+celllist/                        cell list               ``check-cells``
+===============================  ======================  ===================
 
-``make handoff`` writes the GDS, the LEF abstract, the Liberty timing model
-of each corner, the netlist, the SPEF and the SDC of each mode under
-build/handoff/.
+The SPEFs are the files that sign-off extracted. The SDCs stand alone,
+with every exception's reason as a comment, and reproduce sign-off's slack
+in every mode at every corner. The timing models are written from the func
+mode, one corner per session. ``write_timing_model`` writes only a
+maximum clock-to-output figure, so the output arcs are measured on the
+block at five loads from 5 to 200 fF and written as tables of the load. The
+``_min`` model holds the minimum clock-to-output delays for hold at the
+chip, to be read with ``read_liberty -min`` (or the equivalent of the chip's
+timer). The models carry a setup arc from ``rst_n`` to ``clk`` that counts
+the clock latency, which the block's own bound on ``rst_n`` does not. The
+chip must time ``rst_n`` as an asynchronous input with the 8.0 ns bound of
+section 3, not by that arc. No model of
+the shift mode is delivered, because the two clocks share one tester edge
+there and the chains' timing to the pads depends on the chip's scan routing,
+so chip-level shift timing uses the netlist, the SPEF and
+fanbeam_shift.sdc.
+
+The models are written with the kit's standard-cell Liberty. Sign-off
+reads the copy of the flow scripts' platform, an earlier revision whose
+cells are about 1 to 2% faster, so a model's figures can differ from
+sign-off's by that much.
+
+The cell list is derived from the kit's standard-cell views by
+``celllist.py``, which writes approved_cells.txt and restricted views.
+``check_cells.py --approved approved_cells.txt NETLIST`` fails on any other
+master. Both run against another installation of the kit when
+``PDK_ROOT`` names it.
+
+9. Acceptance
+=============
+
+The neighbours' owners are asked to accept the following, none of which the
+block's own runs can settle.
+
+1. The abstract: the pin sides and positions of section 2, the full
+   obstruction from Metal1 to TopMetal1, and the supply straps of section 5.
+2. The clock insertion figures of section 4, against which their trees are
+   balanced.
+3. The port budgets of section 3, with the acquisition buffer's rules of
+   section 7.

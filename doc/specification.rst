@@ -408,8 +408,59 @@ Metal1 rails follow the rows. Horizontal Metal5 straps run between rails
 across the core and at a finer pitch across each SRAM, where they cross the
 macro's vertical Metal4 supply pins. Vertical TopMetal1 straps are the
 block's supply pins. ``VDDARRAY`` joins ``VDD``. TopMetal2 carries nothing.
-The strap widths and pitches are starting values until the workload power is
-measured on the routed design.
+The grid has the following sizes.
+
+==========  ========  =======  ===========================================
+Layer       Width     Pitch    Shapes
+==========  ========  =======  ===========================================
+Metal1      0.44 um   3.78 um  rails along the rows, VDD and VSS alternating
+Metal5      1.20 um   75.6 um  core straps, and 30.24 um over the SRAMs
+TopMetal1   4.0 um    75.6 um  33 VDD and 32 VSS straps, 1,618 um long
+==========  ========  =======  ===========================================
+
+Each crossing of a rail with a TopMetal1 strap of its net holds a via
+stack from Metal1 to TopMetal1, 4.0 x 0.44 um, with 10 cuts on each of Via1
+to Via4 and 4 TopVia1 cuts. The grid has 4,716 stacks on VDD and 4,747 on
+VSS.
+
+The grid is sized from the workload power measured on the routed design,
+74.15 mW at the typical corner (run 9), which is 61.8 mA at 1.2 V. The
+chip's grid is assumed to feed each TopMetal1 strap only at the block's
+north and south edges, as in the sign-off drop analysis. The following
+table gives the current of each element and its share of the drop.
+
+==================  ===============  ================  ==========  ===========
+Element             Current, mean    Current, worst    DC limit    Drop
+==================  ===============  ================  ==========  ===========
+TopMetal1 strap     1.87 mA          1.35 mA per end   60 mA       2.0 mV mean
+Metal1 rail         4.5 uA per gap   76 uA             0.44 mA     under 0.1 mV
+Via stack           13 uA            66 uA             4 mA        0.1 mV
+==================  ===============  ================  ==========  ===========
+
+A strap fed at both ends with an even load drops I R / 8 at its middle. The
+strap's resistance is 8.5 ohm (0.021 ohm per square, 405 squares), so the
+mean strap drops 2.0 mV. The busiest strap, over the lane arithmetic,
+carries 1.45 times the mean (1.35 mA leaves each end), which gives 2.9 mV
+against the 2.82 mV measured on VDD (0.235%) and 2.71 mV on VSS. A Metal1
+rail carries the cells of half a row on each side over the 75.6 um between
+two stacks, about 4.5 uA at the mean density, and drops 13 uV over its 23
+ohm. The TopMetal1 straps therefore give nearly all of the drop, and the
+rails and via stacks well under a tenth of it. The worst currents are those
+of the sign-off drop analysis.
+
+The via stacks block about nine Metal2 and nine Metal4 tracks under each
+TopMetal1 strap, which is 11% of the vertical tracks, and two Metal3 and
+Metal5 tracks along 4 um of each rail crossing, about 2%. The Metal5
+straps take a further 4% of the Metal5 tracks.
+
+The sizes are kept. The drop is under a tenth of the 3% limit and every
+element carries a few percent of its current limit, so narrower straps
+would be allowed. Halving the TopMetal1 straps would double their drop to
+about 0.5% and free about 5% of the Metal2 and Metal4 tracks, but the design
+routes without overflow or violations at 59.4% utilization, so those tracks
+are not needed. The 4 um straps leave room for the TopVia2 arrays of the
+chip's grid, and most of the 3% for the chip's own grid when it feeds the
+block only at its edges.
 
 7.5 Scan
 --------
@@ -465,6 +516,22 @@ nets are routed again. A later round is needed because new and resized
 cells are judged on estimates until they are routed. The extraction runs
 in a stage of its own, since it drops the router's patches from the
 database it reads.
+
+The rounds aim at a setup slack of 0.10 ns at the slow corner and a hold
+slack of 0.03 ns at the fast one, in the flow's own reading. A repaired net
+is judged on its placement estimate until the next round extracts it. The
+0.10 ns leaves room for such a net to lose some slack once routed, and what
+it loses beyond that is repaired in the next round. The hold margin is
+small, because a hold cell only adds delay and routing it rarely shortens
+a path.
+
+The flow's timing is pessimistic against sign-off's. Both use the same
+extraction rules, scaling and SPEF, but the flow reads the kit's current
+standard-cell Liberty, and sign-off the copy in the flow scripts' platform,
+an earlier revision whose cells are about 1 to 2% faster. The flow also
+reads the constraints before the parasitics, with both corners loaded, so
+its port delays refer to another register near the mean clock arrival. The
+run record of the clean run gives the comparison at the worst endpoints.
 
 8. Verification
 ===============

@@ -63,4 +63,5 @@ scan_shift_check.rst           scan shift simulation through every chain
 xcheck.rst                     four-state run, no unknown control output
 coverage.rst                   bench coverage of lines and branches
 mutants.rst                    mutant survivors
+handoff_checks.rst             hand-off abstract, SDCs, models, pixel latency
 =============================  ===================================================

@@ -1,0 +1,315 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_models.py: timing models against the block's own port timing
+# ==============================================================================
+# python3 scripts/check_models.py --models DIR --work DIR, with PLATFORM_DIR
+# and PDK_ROOT in the environment. DIR holds fanbeam_<corner>.lib (max) and
+# fanbeam_<corner>_min.lib (min).
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SESSION = ROOT / "scripts" / "check_models.tcl"
+SPEF_NAMES = {"slow": "final_slow.spef", "typ": "final.spef", "fast": "final_fast.spef"}
+
+# ------------------------------------------------------------------------------
+# Tolerances (ns)
+# ------------------------------------------------------------------------------
+
+# Setup and hold arcs are scalars written with five decimals, and both sessions
+# launch input paths at the ideal clock port edge, so no reconvergence credit
+# or derate enters either side. Only the rounding of the Liberty remains.
+CHECK_TOLERANCE = 0.001
+
+# Clock-to-output tables are measured on the block at a few loads and read
+# by linear interpolation between them. At the slow corner that interpolation
+# is off by at most 1.3 ps at 0.035 pF and 5.1 ps at 0.150 pF, so the
+# tolerance is twice the larger figure. At a load of the sweep, such as the
+# SDC's 0.020 pF, only the Liberty's rounding remains.
+ARRIVAL_TOLERANCE = 0.010
+
+# The clock tree arcs are scalar copies of the register latency.
+LATENCY_TOLERANCE = 0.001
+
+
+class CheckError(Exception):
+    pass
+
+
+def run_session(side, corner, args, table, log):
+    env = dict(os.environ)
+    env.update({
+        "CHECK_SIDE": side,
+        "CHECK_CORNER": corner,
+        "CHECK_SDC": str(args.sdc),
+        "CHECK_TABLE": str(table),
+        "CHECK_THREADS": str(args.threads),
+    })
+    if side == "block":
+        env["CHECK_NETLIST"] = str(args.flow / "final.v")
+        env["CHECK_SPEF"] = str(args.flow / SPEF_NAMES[corner])
+    else:
+        env["CHECK_MODEL"] = str(args.models / f"fanbeam_{corner}.lib")
+        env["CHECK_MIN_MODEL"] = str(args.models / f"fanbeam_{corner}_min.lib")
+        env["CHECK_WRAPPER"] = str(args.work / f"wrapper_{corner}.v")
+    if table.exists():
+        table.unlink()
+    started = time.time()
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(SESSION)],
+                                    env=env, stdout=handle, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"{side} session at {corner} ran over {args.timeout} s, see {log}")
+    if result.returncode != 0 or not table.exists():
+        raise CheckError(f"{side} session at {corner} failed (exit {result.returncode}), see {log}")
+    return time.time() - started
+
+
+# ------------------------------------------------------------------------------
+# Session tables
+# ------------------------------------------------------------------------------
+
+def read_table(path):
+    found = {"ports": {}, "checks": {}, "arrivals": {}, "through": {}, "latency": {},
+             "held": {}, "warnings": [], "side": None}
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        kind = fields[0]
+        try:
+            if kind == "session":
+                found["side"] = fields[1]
+            elif kind == "held":
+                found["held"][fields[1]] = int(fields[2])
+            elif kind == "sdc_warning":
+                found["warnings"].append(fields[1])
+            elif kind == "port":
+                found["ports"][fields[1]] = (fields[2], fields[3], int(fields[4]))
+            elif kind == "check":
+                port, clock, check, edge, slack, role, path_delay, endpoint = fields[1:9]
+                found["checks"][(port, clock, check, edge)] = (float(slack), role, path_delay == "1", endpoint)
+            elif kind == "through":
+                source, target, clock, check, edge, slack = fields[1:7]
+                found["through"][(source, target, clock, check, edge)] = float(slack)
+            elif kind == "arrival":
+                port, clock, bound, edge, value, start = fields[1:7]
+                found["arrivals"][(port, clock, bound, edge)] = (float(value), start)
+            elif kind == "latency_report":
+                found["latency"].update(parse_latency(fields[1], fields[2]))
+            else:
+                raise ValueError(kind)
+        except (ValueError, IndexError):
+            raise CheckError(f"{path}:{number}: unparsed line {line.strip()!r}")
+    if found["side"] is None or not found["ports"]:
+        raise CheckError(f"{path} has no session or port lines")
+    return found
+
+
+# report_clock_latency gives, for each edge, a line 'MIN MAX latency'.
+def parse_latency(clock, report):
+    values = {}
+    edge = None
+    for line in report.split("|"):
+        heading = re.match(r"(rise|fall) -> (rise|fall)", line.strip())
+        if heading:
+            edge = heading.group(1)
+        total = re.match(r"\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$", line)
+        if total and edge:
+            values[(clock, "min", edge)] = float(total.group(1))
+            values[(clock, "max", edge)] = float(total.group(2))
+    if not values:
+        raise CheckError(f"no latency in the clock report of {clock}")
+    return values
+
+
+# ------------------------------------------------------------------------------
+# Comparison
+# ------------------------------------------------------------------------------
+
+# Optimism is the error in the direction that hides a miss at the chip: a
+# larger slack, a later minimum arrival or an earlier maximum arrival.
+def optimism(kind, bound, block, model):
+    if kind == "check" or bound == "min":
+        return model - block
+    return block - model
+
+
+def compare(corner, block, model, report):
+    failures = []
+    rows = []
+
+    block_ports = block["ports"]
+    model_ports = model["ports"]
+    for port in sorted(set(model_ports) - set(block_ports)):
+        failures.append(f"{corner}: model port {port} is not a port of the block")
+    for port in sorted(set(block_ports) - set(model_ports)):
+        failures.append(f"{corner}: block port {port} is missing from the model")
+
+    def excuse(port):
+        role, value, pins = block_ports.get(port, ("-", "-", 0))
+        if value in ("0", "1") and role == "input":
+            return f"held at {value} by case analysis in functional mode"
+        if value in ("0", "1"):
+            return f"tied to {value} inside the block"
+        if pins == 0:
+            return "not connected inside the block"
+        return None
+
+    # Setup and hold at the inputs
+    for key in sorted(set(block["checks"]) | set(model["checks"])):
+        port, clock, check, edge = key
+        in_block = block["checks"].get(key)
+        in_model = model["checks"].get(key)
+        if in_block and in_model:
+            if in_block[2]:
+                report.append(f"  {port} {check} {edge} to {clock}: the block bounds it by set_max_delay "
+                              f"without clock latency (slack {in_block[0]:.3f} ns at {in_block[1]} of "
+                              f"{in_block[3]}); the model turns it into a {check} arc to {clock} "
+                              f"(slack {in_model[0]:.3f} ns), so the chip must keep its own bound on {port}")
+                continue
+            rows.append(("check", port, clock, check, edge, in_block[0], in_model[0]))
+        elif in_block:
+            reason = excuse(port)
+            if reason:
+                report.append(f"  {port} {check} {edge} to {clock}: timed in the block but not in the model, {reason}")
+            else:
+                failures.append(f"{corner}: {port} {check} {edge} to {clock} is timed in the block "
+                                f"(slack {in_block[0]:.3f} ns) but has no arc in the model")
+        else:
+            failures.append(f"{corner}: the model has a {check} arc {port} {edge} to {clock} "
+                            f"that the block does not time")
+
+    # Clock to output
+    for key in sorted(set(block["arrivals"]) | set(model["arrivals"])):
+        port, clock, bound, edge = key
+        in_block = block["arrivals"].get(key)
+        in_model = model["arrivals"].get(key)
+        if in_block and in_model:
+            rows.append(("arrival", port, clock, bound, edge, in_block[0], in_model[0]))
+        elif in_block:
+            failures.append(f"{corner}: {port} {bound} {edge} from {clock} arrives in the block "
+                            f"({in_block[0]:.3f} ns) but has no arc in the model")
+        else:
+            failures.append(f"{corner}: the model has a {clock} to {port} arc that the block does not time")
+
+    # Input to output
+    for key in sorted(set(block["through"]) | set(model["through"])):
+        source, target, clock, check, edge = key
+        in_block = block["through"].get(key)
+        in_model = model["through"].get(key)
+        if in_block is not None and in_model is not None:
+            rows.append(("through", f"{source}>{target}", clock, check, edge, in_block, in_model))
+        else:
+            side = "block" if in_block is not None else "model"
+            failures.append(f"{corner}: path {source} to {target} ({check} {edge}) exists only in the {side}")
+
+    # Clock tree arcs
+    for key in sorted(set(block["latency"]) | set(model["latency"])):
+        clock, bound, edge = key
+        if key not in block["latency"] or key not in model["latency"]:
+            failures.append(f"{corner}: clock {clock} {bound} {edge} latency is missing on one side")
+            continue
+        rows.append(("latency", clock, clock, bound, edge, block["latency"][key], model["latency"][key]))
+
+    # Ports with no timing on either side
+    timed = {row[1] for row in rows} | {key[0] for key in block["checks"]}
+    for port, (role, value, pins) in sorted(block_ports.items()):
+        if role == "clock" or port in timed:
+            continue
+        reason = excuse(port) or "drives no timing check and is reached by no register"
+        report.append(f"  {port}: no arc on either side, {reason}")
+
+    for side, tables in (("block", block), ("model", model)):
+        for warning in tables["warnings"]:
+            failures.append(f"{corner}: SDC warning in the {side} session: {warning}")
+    return rows, failures
+
+
+def tolerance(kind):
+    return {"check": CHECK_TOLERANCE, "arrival": ARRIVAL_TOLERANCE,
+            "through": ARRIVAL_TOLERANCE, "latency": LATENCY_TOLERANCE}[kind]
+
+
+def summarize(corner, rows, failures):
+    groups = {}
+    for kind, port, clock, bound, edge, block, model in rows:
+        error = optimism(kind, bound, block, model)
+        if kind == "latency":
+            error = model - block
+        groups.setdefault((kind, bound), []).append((error, port, clock, edge, block, model))
+        if abs(error) > tolerance(kind):
+            failures.append(f"{corner}: {kind} {port} {bound} {edge} ({clock}): block {block:.4f}, "
+                            f"model {model:.4f} ns, off by {error:+.4f} beyond {tolerance(kind):.3f}")
+
+    print(f"\n{corner} corner")
+    print(f"  {'figure':<16} {'arcs':>5} {'optimism':>9} {'pessimism':>10} {'tolerance':>10} {'beyond':>7}  worst arc")
+    for (kind, bound), errors in sorted(groups.items()):
+        errors.sort()
+        worst = max(errors, key=lambda item: abs(item[0]))
+        beyond = sum(abs(item[0]) > tolerance(kind) for item in errors)
+        label = {"check": bound, "arrival": f"{bound} arrival", "through": f"through {bound}",
+                 "latency": f"{bound} latency"}[kind]
+        print(f"  {label:<16} {len(errors):>5} {max(0, errors[-1][0]):>9.4f} {max(0, -errors[0][0]):>10.4f} "
+              f"{tolerance(kind):>10.3f} {beyond:>7}  {worst[1]} {worst[3]} ({worst[2]}) "
+              f"block {worst[4]:.4f} model {worst[5]:.4f}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--models", type=Path, required=True,
+                        help="folder of fanbeam_<corner>.lib and fanbeam_<corner>_min.lib")
+    parser.add_argument("--flow", type=Path, default=ROOT / "build" / "flow", help="final.v and the corner SPEFs")
+    parser.add_argument("--sdc", type=Path, required=True, help="constraints the models were written with")
+    parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"], choices=list(SPEF_NAMES))
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=1200, help="seconds for each session")
+    args = parser.parse_args()
+    args.work.mkdir(parents=True, exist_ok=True)
+    args.work = args.work.resolve()
+
+    started = time.time()
+    failures = []
+    for corner in args.corners:
+        report = []
+        try:
+            tables = {}
+            for side in ("block", "model"):
+                table = args.work / f"{side}_{corner}.tsv"
+                seconds = run_session(side, corner, args, table, args.work / f"{side}_{corner}.log")
+                print(f"{side} session at {corner}: {seconds:.1f} s")
+                tables[side] = read_table(table)
+            rows, found = compare(corner, tables["block"], tables["model"], report)
+            if not rows:
+                found.append(f"{corner}: no arc compared")
+            summarize(corner, rows, found)
+            held = tables["block"]["held"]
+            print("  set aside from the SDC: " + ", ".join(f"{count} {name}" for name, count in held.items() if count))
+            if report:
+                print("  ports without a compared arc:")
+                print("\n".join(report))
+            failures.extend(found)
+        except CheckError as error:
+            failures.append(str(error))
+
+    for failure in failures[:60]:
+        print(f"FAIL  {failure}")
+    if len(failures) > 60:
+        print(f"FAIL  ... and {len(failures) - 60} more")
+    elapsed = time.time() - started
+    if failures:
+        print(f"check_models: FAIL, {len(failures)} findings at {' '.join(args.corners)} in {elapsed:.0f} s")
+        return 1
+    print(f"check_models: PASS at {' '.join(args.corners)} in {elapsed:.0f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -31,7 +31,7 @@ commit. runs/README.rst names each run.
 | Fabric clock | 75 MHz | met | run 9, sign-off `slack` |
 | Hold | slow and fast corners | WNS +0.041 ns at the fast corner | run 9, sign-off `slack` |
 | Throughput | 1,024 cycles per view per tile at 2 lanes | 1,024, every view, tile changes cost 0 cycles | bench `workload`, sign-off `goals` |
-| Pixel update latency | at most 20 cycles | 13 cycles | specification, section 9.3 |
+| Pixel update latency | at most 20 cycles | 13 cycles on every one of 1,058,816 updates | `check-latency` (bench `workload` and `single` runs with tb/latency_tb.sv) |
 | Size | about 32,000 cells | 79,870 cells without mapper buffers | specification, section 9.5 |
 | Utilization | 52% at start | 51.9% from synthesis, 59.4% in the final database | run 9, `check-outline` |
 | Outline | 1.5:1, fixed at RTL freeze | 2,472.00 x 1,648.08 um die (1.4999), frozen | run 9, `check-outline` |
@@ -80,11 +80,18 @@ Open:
 
 ## Hand-off
 
-`make handoff` writes the GDS, the LEF abstract, Liberty timing models of
-the slow and fast corners, the netlist, the SPEF and the SDC of each mode
-under build/handoff/. The following table gives the mean clock arrival at
-the registers of each domain, from run 9's sign-off, for balancing with the
-neighbours' trees (integration notes, section 3).
+`make handoff` writes the GDS, the LEF abstract, the netlist, sign-off's
+SPEF of each corner, one stand-alone SDC for each mode, Liberty timing
+models of the func mode at the slow, typical and fast corners (a maximum
+and a minimum model each), the pin table and the cell-list scripts under
+build/handoff/, after the sign-off run. `make signoff` then checks the
+abstract against the layout (`check-abstract`), the pin table of the
+integration notes against the abstract (`check-pins`), the models against
+the block's own timing (`check-models`) and the SDCs against sign-off's
+slack (`check-handoff-sdc`). doc/integration.rst holds the integration
+notes. The following table gives the mean clock arrival at the registers of
+each domain, from run 9's sign-off, for balancing with the neighbours'
+trees (integration notes, section 4).
 
 | Corner | `clk` (ns) | `hclk` (ns) |
 |---|---|---|
@@ -101,9 +108,9 @@ SG13G2 kit (`$PDK_ROOT`). Flow stages run on 6 threads, and detailed
 routing and the ECO rounds on 10.
 
 The test command is `make ci`. It runs the model self-test, the bench,
-coverage and mutants through `signoff run --only`, the flow through global
-placement with the floorplan check, and `signoff run --early` on the placed
-database.
+coverage and mutants through `signoff run --only`, the latency run, the flow
+through global placement with the floorplan check, and `signoff run
+--early` on the placed database.
 
 | Target | Result |
 |---|---|
@@ -114,8 +121,9 @@ database.
 | `make route` | fill and detailed route |
 | `make eco` | three rounds of extraction, repair and routing of the changed nets |
 | `make final` | final database, netlist, SPEF and GDS |
-| `make signoff` | the whole flow, the own checks and `signoff run` |
-| `make handoff` | LEF abstract, Liberty models, netlist, SPEF, GDS and SDCs |
+| `make signoff` | the whole flow, the own checks, `signoff run`, the hand-off views and their checks |
+| `make handoff` | after a sign-off run: LEF abstract, Liberty models, netlist, SPEF, GDS, SDCs, pin table |
+| `make check-latency` | pixel update latency of the RTL against 20 cycles |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make bench`, `make coverage`, `make mutants` | the bench checks through signoff |
 | `make cases` | regenerates tests/cases from the model |
