@@ -80,6 +80,11 @@ it reaches, without clock latency, and has no hold check. The clock
 uncertainty is 0.25 ns (``clk``) and 0.40 ns (``hclk``) for setup and
 0.05 ns for hold, and the derates are 5% early and late on cells and nets.
 
+The budgets are firm. ``win_ready`` reaches the ramp filter's counters and
+the window fill through logic without a register, and leaves only 0.10 ns
+at the slow corner, so the acquisition buffer must drive it within its
+3.3 ns.
+
 Paths between ``clk`` and ``hclk`` are bounded by 8.0 ns without clock
 latency and have no hold check. Only the register bridge crosses, through
 two-flop synchronizers, so the chip needs no relation between the clocks.

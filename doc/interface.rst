@@ -192,41 +192,41 @@ effect), W1P write 1 for a one-cycle pulse, reads 0.
 The following table gives the map. Signed fields are two's complement. Unused
 bits read 0 and ignore writes.
 
-========  =================  ======  =========  ===========================================
-Offset    Name               Access  Reset      Fields
-========  =================  ======  =========  ===========================================
-0x0000    ``ID``             RO      0x46420100 Block identifier and version
-0x0004    ``CTRL``           RW      0x0        [0] ENABLE, [1] CLEAR_COUNTS (W1P)
-0x0008    ``STATUS``         RO      0x0        [0] BUSY, [1] COMMIT, [2] WAIT_GEOMETRY,
-                                                [3] WAIT_WINDOW, [15:8] tile, [25:16] view
-0x000C    ``COMMIT``         W1S     0x0        [0] next tile committed; cleared when taken
-0x0010    ``NUM_VIEWS``      RW      0x1        [9:0] views per tile, 1 to 1023; 0 reads as
-                                                written and acts as 1
-0x0014    ``SRC_DIST``       RW      0x0        [23:0] D, unsigned, length units
-0x0018    ``DET_CENTER``     RW      0x0        [15:0] detector center, unsigned Q0.16 of 512
-0x001C    ``DET_SCALE``      RW      0x0        [23:0] magnification F, signed
-0x0020    ``COS0``           RW      0x0        [23:0] view 0 direction cosine, signed Q1.22
-0x0024    ``SIN0``           RW      0x0        [23:0] view 0 direction sine, signed Q1.22
-0x0028    ``COS_STEP``       RW      0x0        [23:0] rotation per view, cosine, Q1.22
-0x002C    ``SIN_STEP``       RW      0x0        [23:0] rotation per view, sine, Q1.22
-0x0030    ``STALE_SAMPLES``  RO      0x0        [15:0] saturating count
-0x0034    ``TAG_ERRORS``     RO      0x0        [15:0] saturating count
-0x0038    ``WINDOW_CLIPS``   RO      0x0        [15:0] saturating count of clipped windows
-0x003C    ``RECORDS``        RO      0x0        [31:0] records sent, wrapping
-0x0040    ``NEXT_ORIGIN_X``  RW      0x0        [23:0] tile origin x, signed, length units
-0x0044    ``NEXT_ORIGIN_Y``  RW      0x0        [23:0] tile origin y
-0x0048    ``NEXT_STEP_I_X``  RW      0x0        [23:0] radial pixel step a, x
-0x004C    ``NEXT_STEP_I_Y``  RW      0x0        [23:0] radial pixel step a, y
-0x0050    ``NEXT_STEP_J_X``  RW      0x0        [23:0] line step b, x
-0x0054    ``NEXT_STEP_J_Y``  RW      0x0        [23:0] line step b, y
-0x0080    ``FILTER[0..15]``  RW      0x0        [15:0] ramp filter coefficient h_k, signed;
-                                                h_k at 0x0080 + 4 k
-0x0100    ``HARDEN[0..31]``  RW      0x0        [15:0] segment base, unsigned; [31:16] slope,
-                                                signed; segment s at 0x0100 + 4 s
-0x1000    ``CHANNEL[0..511]``  RW    none       Two words per channel c at 0x1000 + 8 c:
-                                                low word [15:0] offset, [31:16] gain;
-                                                high word [15:0] weight, [31:16] spare
-========  =================  ======  =========  ===========================================
+========  ===================  ======  ==========  ===========================================
+Offset    Name                 Access  Reset       Fields
+========  ===================  ======  ==========  ===========================================
+0x0000    ``ID``               RO      0x46420100  Block identifier and version
+0x0004    ``CTRL``             RW      0x0         [0] ENABLE, [1] CLEAR_COUNTS (W1P)
+0x0008    ``STATUS``           RO      0x0         [0] BUSY, [1] COMMIT, [2] WAIT_GEOMETRY,
+                                                    [3] WAIT_WINDOW, [15:8] tile, [25:16] view
+0x000C    ``COMMIT``           W1S     0x0         [0] next tile committed; cleared when taken
+0x0010    ``NUM_VIEWS``        RW      0x1         [9:0] views per tile, 1 to 1023; 0 reads as
+                                                    written and acts as 1
+0x0014    ``SRC_DIST``         RW      0x0         [23:0] D, unsigned, length units
+0x0018    ``DET_CENTER``       RW      0x0         [15:0] detector center, unsigned Q0.16 of 512
+0x001C    ``DET_SCALE``        RW      0x0         [23:0] magnification F, signed
+0x0020    ``COS0``             RW      0x0         [23:0] view 0 direction cosine, signed Q1.22
+0x0024    ``SIN0``             RW      0x0         [23:0] view 0 direction sine, signed Q1.22
+0x0028    ``COS_STEP``         RW      0x0         [23:0] rotation per view, cosine, Q1.22
+0x002C    ``SIN_STEP``         RW      0x0         [23:0] rotation per view, sine, Q1.22
+0x0030    ``STALE_SAMPLES``    RO      0x0         [15:0] saturating count
+0x0034    ``TAG_ERRORS``       RO      0x0         [15:0] saturating count
+0x0038    ``WINDOW_CLIPS``     RO      0x0         [15:0] saturating count of clipped windows
+0x003C    ``RECORDS``          RO      0x0         [31:0] records sent, wrapping
+0x0040    ``NEXT_ORIGIN_X``    RW      0x0         [23:0] tile origin x, signed, length units
+0x0044    ``NEXT_ORIGIN_Y``    RW      0x0         [23:0] tile origin y
+0x0048    ``NEXT_STEP_I_X``    RW      0x0         [23:0] radial pixel step a, x
+0x004C    ``NEXT_STEP_I_Y``    RW      0x0         [23:0] radial pixel step a, y
+0x0050    ``NEXT_STEP_J_X``    RW      0x0         [23:0] line step b, x
+0x0054    ``NEXT_STEP_J_Y``    RW      0x0         [23:0] line step b, y
+0x0080    ``FILTER[0..15]``    RW      0x0         [15:0] ramp filter coefficient h_k, signed;
+                                                    h_k at 0x0080 + 4 k
+0x0100    ``HARDEN[0..31]``    RW      0x0         [15:0] segment base, unsigned; [31:16] slope,
+                                                    signed; segment s at 0x0100 + 4 s
+0x1000    ``CHANNEL[0..511]``  RW      none        Two words per channel c at 0x1000 + 8 c:
+                                                    low word [15:0] offset, [31:16] gain;
+                                                    high word [15:0] weight, [31:16] spare
+========  ===================  ======  ==========  ===========================================
 
 Signed 24-bit fields are sign-extended from bit 23 on reads. The channel table
 is a memory without reset; its contents are undefined after power-up and kept

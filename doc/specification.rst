@@ -31,19 +31,19 @@ floorplan, power grid and test structures.
 
 The following table gives the fixed sizes.
 
-=========================  ========  ==========================================
-Quantity                   Value     Note
-=========================  ========  ==========================================
-``LANES``                  2         Top-level parameter, 2 or 3 accepted
-Detector channels          512       Channel 0 to 511
-Tile                       64 x 32   i radial (0 to 63), j line (0 to 31)
-Window                     128 words At most, per view
-Window request             159       Samples at most: 128 + 1 + 2 x 15
-Filter taps                31        Even-symmetric, 16 coefficients
-Beam-hardening segments    32        Base and slope each
-Views per tile             1 to 1023 ``NUM_VIEWS``
-Cycles per view            1,024     At 2 lanes: 2,048 pixels / 2
-=========================  ========  ==========================================
+=========================  =========  ==========================================
+Quantity                   Value      Note
+=========================  =========  ==========================================
+``LANES``                  2          Top-level parameter, 2 or 3 accepted
+Detector channels          512        Channel 0 to 511
+Tile                       64 x 32    i radial (0 to 63), j line (0 to 31)
+Window                     128 words  At most, per view
+Window request             159        Samples at most: 128 + 1 + 2 x 15
+Filter taps                31         Even-symmetric, 16 coefficients
+Beam-hardening segments    32         Base and slope each
+Views per tile             1 to 1023  ``NUM_VIEWS``
+Cycles per view            1,024      At 2 lanes: 2,048 pixels / 2
+=========================  =========  ==========================================
 
 3. Arithmetic
 =============

@@ -2,9 +2,9 @@
 .. run01_trial_placement.rst: first full-size synthesis and placement
 .. ==============================================================================
 
-===================================
+====================================
 Run 1: first synthesis and placement
-===================================
+====================================
 
 The first full-size RTL went through ``make place``. Synthesis mapped
 85,717 cells with the mapper's buffers, 79,870 without them, against the

@@ -2,9 +2,9 @@
 .. run08_eco.rst: first ECO on the routed database
 .. ==============================================================================
 
-======================================
+=======================================
 Run 8: first ECO on the routed database
-======================================
+=======================================
 
 Commit 157f205 adds an extraction stage and puts the ECO stage between the
 detailed route and the final database. ``make signoff SIGNOFF_FLAGS=--record``
