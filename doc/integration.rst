@@ -228,10 +228,13 @@ cells are about 1 to 2% faster, so a model's figures can differ from
 sign-off's by that much.
 
 The cell list is derived from the kit's standard-cell views by
-``celllist.py``, which writes approved_cells.txt and restricted views.
-``check_cells.py --approved approved_cells.txt NETLIST`` fails on any other
-master. Both run against another installation of the kit when
-``PDK_ROOT`` names it.
+``celllist.py``, which writes approved_cells.txt and the restricted views
+to a folder (``python3 celllist.py --kit KIT OUT``, where KIT is the chip's
+own ``ihp-sg13g2`` kit folder and defaults to ``$PDK_ROOT/ihp-sg13g2``). The
+chip's netlist or database is then checked with ``python3 check_cells.py
+--approved OUT/approved_cells.txt DESIGN``, which fails on any master that
+is not on the list. The delivered approved_cells.txt is the one the block
+was built with.
 
 9. Acceptance
 =============

@@ -2,9 +2,9 @@
 .. README.rst: run table of fanbeam
 .. ==============================================================================
 
-========
+============
 fanbeam Runs
-========
+============
 
 Each run is named by its number and the commit it ran on. Timing is at the
 slow corner (slow_1p08V_125C) unless a corner is named, with the functional
@@ -24,6 +24,8 @@ Run    Commit     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 7      5bfc4a1    sign-off          -1.570    -25.09    -0.020     0         0      1,400,789   run07_signoff.rst
 8      157f205    sign-off          -0.514    -0.648    +0.041     0         0      1,401,274   run08_eco.rst
 9      af84aa1    sign-off, PASS    +0.099    0.000     +0.041     0         0      1,401,635   run09_signoff.rst
+10     55e6a24    sign-off, PASS    +0.099    0.000     +0.041     0         0      1,401,635   run10_signoff.rst
+11     609fc6b    release, PASS     +0.099    0.000     +0.041     0         0      1,401,635   run11_release.rst
 =====  =========  ================  ========  ========  =========  ========  =====  ==========  ====================================
 
 Runs 1 and 3 ran on RTL that was not committed on its own. Run 1 had neither
@@ -39,7 +41,9 @@ standard-cell area with the tree and the hold cells. Runs 6 to 9 give the
 sign-off command's figures on the final layout, with the kit's DRC count;
 their TNS is the sum over the endpoints that miss setup at the slow corner,
 their hold the fast corner's, and their area the standard-cell area of the
-final database with the tree, the hold cells and the diodes. Run 6's
+final database with the tree, the hold cells and the diodes. Runs 10 and
+11 ran from an empty build folder, and run 11 built and checked the
+hand-off views as well and applied the release bars. Run 6's
 sign-off TNS was not kept when its build folder was lost; the flow's own
 nominal extraction read -527.967 ns there.
 

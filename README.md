@@ -8,43 +8,80 @@ radius and wall thickness of each radial line. It is one flat hardened level
 in IHP SG13G2 on a yield-approved cell list, with a 120 MHz core clock, a
 75 MHz AHB-Lite fabric clock and seven SRAM macros.
 
-![Routed design, run 9](runs/final.png)
+![Routed design, run 11](runs/final.png)
 
 The RTL is frozen (specification, section 9.5). `make signoff` takes the
 design from a clean checkout to GDS, through three ECO rounds on the routed
-database, and runs the complete sign-off with the project's own checks. In
-run 9 the sign-off command gave **SIGNOFF PASS** in both modes at every
-corner, and every own check passed, so nothing stands in signoff/pending.
-The stages up to the detailed route of that run were reused from run 7,
-which built them from an empty build folder, since their inputs had not
-changed (runs/run09_signoff.rst).
+database, runs the complete sign-off with the project's own checks, and
+builds and checks the hand-off views. Run 11, on commit 609fc6b from an
+empty build folder, gave **SIGNOFF PASS** under the release bars in both
+modes at every corner, and every own check and hand-off check passed, so
+nothing stands in signoff/pending. That run is release 1.0.
 
 ## Targets and results
 
-Figures come from run 9 on commit af84aa1 (extracted parasitics, sign-off
-command and the project's own checks) and from the bench runs of the last
-commit. runs/README.rst names each run.
+Figures come from run 11 on commit 609fc6b (extracted parasitics, sign-off
+command and the project's own checks). Run 10 on commit 55e6a24, also from
+an empty build folder, gave the same database and figures. runs/README.rst
+names each run.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Core clock | 120 MHz, slow corner | setup WNS +0.099 ns, no endpoint misses | run 9, sign-off `slack` |
-| Fabric clock | 75 MHz | met | run 9, sign-off `slack` |
-| Hold | slow and fast corners | WNS +0.041 ns at the fast corner | run 9, sign-off `slack` |
-| Throughput | 1,024 cycles per view per tile at 2 lanes | 1,024, every view, tile changes cost 0 cycles | bench `workload`, sign-off `goals` |
-| Pixel update latency | at most 20 cycles | 13 cycles on every one of 1,058,816 updates | `check-latency` (bench `workload` and `single` runs with tb/latency_tb.sv) |
+| Core clock | 120 MHz, slow corner | setup WNS +0.099 ns, no endpoint misses | run 11, sign-off `slack` |
+| Fabric clock | 75 MHz | met | run 11, sign-off `slack` |
+| Hold | slow and fast corners | WNS +0.041 ns at the fast corner | run 11, sign-off `slack` |
+| Throughput | 1,024 cycles per view per tile at 2 lanes | 1,024, every view, tile changes cost 0 cycles | run 11, bench `workload`, sign-off `goals` |
+| Pixel update latency | at most 20 cycles | 13 cycles on every one of 1,058,816 updates | run 11, `check-latency` |
 | Size | about 32,000 cells | 79,870 cells without mapper buffers | specification, section 9.5 |
-| Utilization | 52% at start | 51.9% from synthesis, 59.4% in the final database | run 9, `check-outline` |
-| Outline | 1.5:1, fixed at RTL freeze | 2,472.00 x 1,648.08 um die (1.4999), frozen | run 9, `check-outline` |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | clk 2.254 ns and 0.299 ns, hclk 0.753 ns and 0.028 ns | run 9, `check-clock-final` |
-| Hold buffers | under 8% of cell area | 1.45% | run 9, `check-hold-final` |
-| Static IR drop | 3% per rail | 0.235% on VDD, 0.226% on VSS | run 9, sign-off `ir` |
-| Routing layers | signals on Metal1 to Metal5, TopMetal2 empty | 0 shapes on TopMetal2 | run 9, `check-tm2` |
-| Cell list | approved cells only | no other master in the final netlist or database | run 9, `check-cells` |
+| Utilization | 52% at start | 51.9% from synthesis, 59.4% in the final database | run 11, `check-outline` |
+| Outline | 1.5:1, fixed at RTL freeze | 2,472.00 x 1,648.08 um die (1.4999), 4,074,054 um2 | run 11, `check-outline`, sign-off `goals` |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | clk 2.254 ns and 0.299 ns, hclk 0.753 ns and 0.028 ns | run 11, `check-clock-final` |
+| Hold buffers | under 8% of cell area | 1.45% | run 11, `check-hold-final` |
+| Static IR drop | 3% per rail | 0.235% on VDD, 0.226% on VSS | run 11, sign-off `ir` |
+| Routing layers | signals on Metal1 to Metal5, TopMetal2 empty | 0 shapes on TopMetal2 | run 11, `check-tm2` |
+| Cell list | approved cells only | no other master in the final netlist or database | run 11, `check-cells` |
 
 The size is about 2.5 times the requirements' figure. The kit has no adder
 cells, and the lanes, the filter and the linearizer are built mostly of
 multipliers (specification, section 9.1). The design is neither padded nor
 cut.
+
+## Release 1.0
+
+Release 1.0 is commit 609fc6b, built by run 11 (`make signoff` from an
+empty build folder, with the sign-off command under `--release`), whose
+record is runs/run11_release.rst. The following views are delivered, each
+with the checks it passed in that run.
+
+| View | Checked by |
+|---|---|
+| fanbeam.gds | sign-off `drc`, `lvs`, `antenna`; `check-tm2` |
+| fanbeam.lef | `check-abstract`: size, every pin's layer and shape, supply straps, obstructions over every shape, TopMetal2 free |
+| fanbeam.v | sign-off `equiv`, `gatesim`; `check-cells`, `check-scan`, `check-xstate` |
+| fanbeam_<corner>.spef (slow, typical, fast) | sign-off's own extraction |
+| fanbeam_func.sdc, fanbeam_shift.sdc | `check-handoff-sdc`: no warning, slack within 2% of the period of sign-off's |
+| fanbeam_<corner>.lib and fanbeam_<corner>_min.lib (func: slow, typical, fast) | `check-models`: every port arc against the block's own timing |
+| pins.rst, clock_arrivals.txt | `check-pins`; clock means equal sign-off's |
+| celllist/ | `check-cells` |
+
+Open in the release:
+- The neighbours' owners have not accepted the abstract, the clock
+  insertion figures or the port budgets (integration notes, section 9).
+- The timing models carry a setup arc from `rst_n` that counts clock
+  latency; the chip must bound `rst_n` as an asynchronous input instead.
+  No model of the shift mode is delivered (integration notes, section 8).
+- The abstract carries no antenna figures, since OpenROAD writes none.
+- The models' interpolation between load points was measured at the slow
+  corner only, and `check-models` passes OpenSTA's "object 'NULL' not
+  found" messages from paths without a clock without counting them.
+- Sign-off reads the standard-cell Liberty of the flow scripts' platform
+  (revision 0.1.3), and the flow the kit's (revision 0.1.4). With the kit's
+  views, setup at the slow corner reads -0.001 ns at `win_ready`, against
+  +0.099 ns in sign-off (runs/run10_signoff.rst).
+- Three mutants survive the bench (runs/mutants.rst); the mutant check's
+  bars are met.
+- The four-state check runs on the final netlist, since Icarus cannot read
+  the RTL.
 
 ## Closed and open
 
@@ -60,23 +97,17 @@ Closed:
   the project's script, global and detailed routing without violations,
   antennas repaired, three ECO rounds on the extracted route, fill, GDS with
   TopMetal2 empty.
+- Power grid derived from the measured workload current (specification,
+  section 7.4).
 - The project's own checks on the final layout, each seen to fail once
-  (runs/README.rst lists their records), all passing in run 9.
-- Complete sign-off: SIGNOFF PASS in run 9, with setup, hold, slew,
-  capacitance, fanout, clock, antenna, IR drop, DRC and LVS met.
-- Hand-off views (`make handoff`): LEF abstract, slow and fast Liberty
-  models, netlist, SPEF, GDS and SDCs, built from run 9's final database.
+  (runs/README.rst lists their records), all passing in runs 10 and 11.
+- Closure from an empty build folder at one commit: SIGNOFF PASS in run 10
+  (commit 55e6a24) and in run 11 (commit 609fc6b, release bars), with
+  setup, hold, slew, capacitance, fanout, clock, antenna, IR drop, DRC and
+  LVS met.
+- Hand-off views and their checks, and the integration notes.
 
-Open:
-- The whole chain has not been run from an empty build folder at the
-  commit of run 9; its stages up to the detailed route come from run 7.
-- The neighbours have not yet reviewed the abstract or the clock arrival
-  figures below, and the Liberty models and the abstract were not checked
-  against the layout by any tool.
-- Three mutants survive the bench (runs/mutants.rst); the mutant check's
-  bars are met.
-- The four-state check runs on the final netlist, since Icarus cannot read
-  the RTL.
+Open: the items listed under release 1.0.
 
 ## Hand-off
 
@@ -90,7 +121,7 @@ integration notes against the abstract (`check-pins`), the models against
 the block's own timing (`check-models`) and the SDCs against sign-off's
 slack (`check-handoff-sdc`). doc/integration.rst holds the integration
 notes. The following table gives the mean clock arrival at the registers of
-each domain, from run 9's sign-off, for balancing with the neighbours'
+each domain, from run 11's sign-off, for balancing with the neighbours'
 trees (integration notes, section 4).
 
 | Corner | `clk` (ns) | `hclk` (ns) |
@@ -129,6 +160,7 @@ through global placement with the floorplan check, and `signoff run
 | `make cases` | regenerates tests/cases from the model |
 
 build/ may be a link to a cache folder. Every stage reruns when the content
-of its inputs changes. From an empty build folder, `make signoff` takes
-about two and a quarter hours, an estimate from the stage times of runs 7
-and 9.
+of its inputs changes, and the stages repeat exactly at the pinned thread
+counts. From an empty build folder, `make signoff` without the hand-off views
+took 2 h 13 min in run 10, with a second run sharing the machine; the views
+and their checks add about 20 minutes.
