@@ -219,9 +219,11 @@ check-hold-final: final
 	openroad -python -no_init -exit scripts/hold_area.py --database $(FINAL_DB) --limit $(HOLD_AREA_LIMIT) \
 	  | tee $(FLOW_DIR)/reports/hold_area_final.txt
 
+FLOORPLAN_DB ?= $(FLOW_DIR)/2_floorplan.odb
+
 check-outline: final
 	openroad -python -no_init -exit scripts/check_outline.py --die $(OUTLINE_DIE) \
-	  --floorplan $(FLOW_DIR)/2_floorplan.odb --database $(FINAL_DB) | tee $(FLOW_DIR)/reports/check_outline.txt
+	  --floorplan $(FLOORPLAN_DB) --database $(FINAL_DB) | tee $(FLOW_DIR)/reports/check_outline.txt
 
 check-cells: final
 	$(PYTHON) scripts/check_cells.py --approved $(KIT_DIR)/approved_cells.txt $(FINAL_NETLIST) $(FINAL_DB) \
@@ -250,7 +252,7 @@ LATENCY_LIMIT ?= 20
 
 check-latency:
 	@mkdir -p $(FLOW_DIR)/reports
-	$(PYTHON) scripts/latency.py --work $(BUILD_DIR)/latency --limit $(LATENCY_LIMIT) --threads 4 \
+	$(PYTHON) scripts/latency.py --work $(FLOW_DIR)/latency --limit $(LATENCY_LIMIT) --threads 4 --design $(DESIGN_JSON) \
 	  --run +test=workload --run "+test=single +seed=11" | tee $(FLOW_DIR)/reports/latency.txt
 
 # ==============================================================================
@@ -270,7 +272,7 @@ clean: clean-flow
 SIGNOFF_CONFIG := signoff/fanbeam.toml
 SIGNOFF_OUT    := $(BUILD_DIR)/signoff
 
-.PHONY: model cases bench coverage mutants early ci
+.PHONY: model cases bench coverage mutants early ci eco-bench
 
 model:
 	$(PYTHON) model/fanbeam_model.py --selftest
@@ -292,8 +294,12 @@ mutants:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_place.odb -j 4 --out $(SIGNOFF_OUT)/early
 
+# The ECO's patched RTL and bench, as its sign-off reads them
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/eco_bench
+
 # The test command of the README.
-ci: model bench coverage mutants check-latency flow-ci early
+ci: model bench coverage mutants check-latency eco-bench flow-ci early
 
 # ==============================================================================
 # Hand-off views
@@ -301,9 +307,12 @@ ci: model bench coverage mutants check-latency flow-ci early
 
 .PHONY: handoff check-abstract check-pins check-models check-handoff-sdc timing-tables
 
+# The views are built from the layout that FLOW_DIR names and from the
+# sign-off run of the configuration that SIGNOFF_NAME names.
+SIGNOFF_NAME       ?= fanbeam
+SIGNOFF_LIBERTY    ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HANDOFF_DIR        := $(BUILD_DIR)/handoff
-SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/fanbeam/parasitics
-SIGNOFF_LIBERTY    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/parasitics
 HANDOFF_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # The SPEFs are sign-off's own extraction, and the SDCs take their reference
@@ -317,6 +326,8 @@ handoff: final
 	  { echo "handoff: no sign-off parasitics in $(SIGNOFF_PARASITICS), run make signoff first"; exit 1; }
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/celllist $(BUILD_DIR)/handoff_work
 	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) -log $(FLOW_DIR)/logs/handoff.log flow/handoff.tcl
+	openroad -python -no_init -exit scripts/antenna_lef.py --lef $(HANDOFF_DIR)/fanbeam.lef --database $(FINAL_DB) \
+	  --output $(HANDOFF_DIR)/fanbeam.lef
 	for corner in $(HANDOFF_CORNERS) ; do \
 	  cp $(SIGNOFF_PARASITICS)/$$corner.spef $(HANDOFF_DIR)/fanbeam_$$corner.spef || exit 1 ; \
 	done
@@ -331,7 +342,7 @@ handoff: final
 	    sta -no_init -exit scripts/write_model.tcl || exit 1 ; \
 	done
 	CLOCK_DATABASE=$(FINAL_DB) CLOCK_PARASITICS=$(SIGNOFF_PARASITICS) CLOCK_LIBERTY=$(SIGNOFF_LIBERTY) \
-	  CLOCK_REPORT=$(SIGNOFF_OUT)/fanbeam/report.json openroad -no_init -exit scripts/clock_arrivals.tcl \
+	  CLOCK_REPORT=$(SIGNOFF_OUT)/$(SIGNOFF_NAME)/report.json openroad -no_init -exit scripts/clock_arrivals.tcl \
 	  | tee $(HANDOFF_DIR)/clock_arrivals.txt
 	cp scripts/celllist.py scripts/check_cells.py $(KIT_DIR)/approved_cells.txt $(HANDOFF_DIR)/celllist/
 	openroad -python -no_init -exit scripts/pin_table.py --lef $(HANDOFF_DIR)/fanbeam.lef \
@@ -356,12 +367,12 @@ check-models:
 timing-tables:
 	env SLACKS_DATABASE=$(FINAL_DB) SLACKS_SPEF_BASE=$(FLOW_DIR)/final SLACKS_OUT=$(FLOW_DIR)/reports/flow_slacks.tsv \
 	  $(OPENROAD) -log $(FLOW_DIR)/logs/flow_slacks.log scripts/flow_slacks.tcl
-	$(PYTHON) scripts/timing_tables.py --signoff $(SIGNOFF_OUT)/fanbeam --flow $(FLOW_DIR)/reports/flow_slacks.tsv \
+	$(PYTHON) scripts/timing_tables.py --signoff $(SIGNOFF_OUT)/$(SIGNOFF_NAME) --flow $(FLOW_DIR)/reports/flow_slacks.tsv \
 	  | tee $(FLOW_DIR)/reports/timing_tables.txt
 
 check-handoff-sdc:
 	$(PYTHON) scripts/check_handoff_sdc.py --sdc-dir $(HANDOFF_DIR) --netlist $(HANDOFF_DIR)/fanbeam.v \
-	  --signoff $(SIGNOFF_OUT)/fanbeam --liberty $(SIGNOFF_LIBERTY) --jobs 4 --log-dir $(BUILD_DIR)/check_handoff_sdc \
+	  --signoff $(SIGNOFF_OUT)/$(SIGNOFF_NAME) --liberty $(SIGNOFF_LIBERTY) --jobs 4 --log-dir $(BUILD_DIR)/check_handoff_sdc \
 	  | tee $(FLOW_DIR)/reports/check_handoff_sdc.txt
 
 # ==============================================================================
@@ -378,22 +389,117 @@ OWN_CHECKS := check-clock-final check-hold-final check-outline check-cells check
 
 HANDOFF_CHECKS := check-abstract check-pins check-models check-handoff-sdc timing-tables
 
-# The hand-off views follow the sign-off run, and their checks follow them.
-signoff: final
+ECO_CONFIG := signoff/fanbeam_eco.toml
+
+# Settings that point the checks and the views at the ECO's layout, whose
+# sign-off reads the kit's standard-cell views
+ECO_SETTINGS := FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb \
+                SCAN_REPORT=$(ECO_FLOW)/reports/e2_route.rpt SIGNOFF_NAME=fanbeam_eco \
+                SIGNOFF_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib -o $(ECO_FLOW)/final.stamp
+
+# Release 1.0 as released, then the ECO, then the hand-off views of the
+# ECO's layout
+signoff: final eco-final
 	@failed="" ; opened="" ; \
-	for check in $(OWN_CHECKS) ; do \
-	  if $(MAKE) --no-print-directory $$check ; then continue ; fi ; \
-	  if grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null ; then opened="$$opened $$check" ; \
-	  else failed="$$failed $$check" ; fi ; \
-	done ; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed signoff" ; \
-	if $(MAKE) --no-print-directory handoff ; then \
-	  for check in $(HANDOFF_CHECKS) ; do \
-	    if $(MAKE) --no-print-directory $$check ; then continue ; fi ; \
-	    if grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null ; then opened="$$opened $$check" ; \
-	    else failed="$$failed $$check" ; fi ; \
+	own () { \
+	  for check in "$$@" ; do \
+	    if $(MAKE) --no-print-directory $$settings $$check ; then continue ; fi ; \
+	    if grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null ; then opened="$$opened $$label$$check" ; \
+	    else failed="$$failed $$label$$check" ; fi ; \
 	  done ; \
-	else failed="$$failed handoff" ; fi ; \
+	} ; \
+	settings="" ; label="" ; own $(OWN_CHECKS) ; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed signoff" ; \
+	settings="$(ECO_SETTINGS)" ; label="eco:" ; own $(OWN_CHECKS) ; \
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed eco:signoff" ; \
+	if $(MAKE) --no-print-directory $(ECO_SETTINGS) handoff ; then own $(HANDOFF_CHECKS) ; \
+	else failed="$$failed eco:handoff" ; fi ; \
 	echo "own checks open:$${opened:- none}" ; \
 	echo "failed:$${failed:- none}" ; \
 	test -z "$$failed"
+
+# ==============================================================================
+# Release 1.1 ECO
+# ==============================================================================
+
+.PHONY: eco-src eco-synth eco-patch eco-route eco-final eco-checks eco-signoff
+
+# The ECO starts from release 1.0's final database. Its RTL and bench are
+# patched copies, and its stages run in a folder of their own.
+ECO_DIR      := $(BUILD_DIR)/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_FLOW     := $(ECO_DIR)/flow
+ECO_PATCHES  := eco/rtl.patch eco/bench.patch
+ECO_PLATFORM := $(ECO_FLOW)/platform/ihp-sg13g2
+ECO_ENV      := env FLOW_DIR=$(ECO_FLOW) PLATFORM_DIR=$(ECO_PLATFORM) ECO_START_SPEF=$(FLOW_DIR)/final
+SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+ECO_LIBERTY  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
+                  $(SRAM_LIB_DIR)/$(macro)_slow_1p08V_125C.lib)
+
+eco-src: $(ECO_SRC)/src.stamp
+
+$(ECO_SRC)/src.stamp: $(ECO_PATCHES) FORCE
+	@mkdir -p $(ECO_SRC)
+	$(STAMP) $@ -i $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) -o $(ECO_SRC)/rtl/sequencer.sv -- bash -c ' \
+	  rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && cp -r rtl tb $(ECO_SRC)/ && \
+	  for patch in $(ECO_PATCHES) ; do patch -p1 -s --batch --no-backup-if-mismatch -F 0 -d $(ECO_SRC) < $$patch || exit 1 ; done'
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json synth
+
+# Netlist patch: the changed cones of the patched RTL's synthesis go into
+# release 1.0's database
+$(ECO_FLOW)/e1_patch.stamp: $(FLOW_DIR)/final.stamp eco-synth eco/netlist_patch.py FORCE
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	$(STAMP) $@ -i $(FLOW_DIR)/final.odb $(FLOW_DIR)/1_synth.v $(ECO_FLOW)/1_synth.v eco/netlist_patch.py $(ECO_LIBERTY) \
+	  -o $(ECO_FLOW)/e1_patch.odb $(ECO_FLOW)/start_cells.txt -- bash -o pipefail -c ' \
+	  for side in release patched ; do \
+	    netlist=$(FLOW_DIR)/1_synth.v ; test $$side = release || netlist=$(ECO_FLOW)/1_synth.v ; \
+	    yosys -q -p "$(foreach lib,$(ECO_LIBERTY),read_liberty -lib $(lib);) read_verilog $$netlist; \
+	      hierarchy -top fanbeam; write_json $(ECO_FLOW)/$$side.json" || exit 1 ; \
+	  done && \
+	  openroad -python -no_init -exit eco/netlist_patch.py --old $(ECO_FLOW)/release.json --new $(ECO_FLOW)/patched.json \
+	    --liberty $(ECO_LIBERTY) --database $(FLOW_DIR)/final.odb --output $(ECO_FLOW)/e1_patch.odb \
+	    --report $(ECO_FLOW)/reports/e1_patch.rpt --start-cells $(ECO_FLOW)/start_cells.txt \
+	    2>&1 | tee $(ECO_FLOW)/logs/e1_patch.log'
+
+eco-patch: $(ECO_FLOW)/e1_patch.stamp
+
+# Clock leaves, scan, spares, placement and incremental routing
+$(ECO_FLOW)/e2_route.stamp: $(ECO_FLOW)/e1_patch.stamp eco/place_route.tcl eco/spares.tcl flow/stitch.tcl $(STAGE_INPUTS) FORCE
+	$(STAMP) $@ -i $(ECO_FLOW)/e1_patch.odb $(ECO_FLOW)/reports/e1_patch.rpt $(FLOW_DIR)/final_slow.spef \
+	  $(FLOW_DIR)/final_fast.spef eco/place_route.tcl eco/spares.tcl flow/stitch.tcl $(STAGE_INPUTS) \
+	  -o $(ECO_FLOW)/e2_route.odb -- \
+	  $(ECO_ENV) openroad -no_init -exit -threads $(ROUTE_THREADS) -log $(ECO_FLOW)/logs/e2_route.log eco/place_route.tcl
+
+eco-route: $(ECO_FLOW)/e2_route.stamp
+
+# Timing rounds on extracted parasitics, with the release's cells held
+define eco_extraction
+$(ECO_FLOW)/$(1)_rcx.stamp: $(ECO_FLOW)/$(1).stamp flow/rcx.tcl flow/spef.tcl $(STAGE_INPUTS) FORCE
+	$(STAMP) $$@ -i $(ECO_FLOW)/$(1).odb flow/rcx.tcl flow/spef.tcl $(STAGE_INPUTS) \
+	  -o $(ECO_FLOW)/$(1)_slow.spef $(ECO_FLOW)/$(1)_fast.spef -- \
+	  $(ECO_ENV) RCX_STAGE=$(1) $(OPENROAD) -log $(ECO_FLOW)/logs/$(1)_rcx.log flow/rcx.tcl
+endef
+
+define eco_timing
+$(ECO_FLOW)/$(2).stamp: $(ECO_FLOW)/$(1)_rcx.stamp eco/timing.tcl $(STAGE_INPUTS) FORCE
+	$(STAMP) $$@ -i $(ECO_FLOW)/$(1).odb $(ECO_FLOW)/$(1)_slow.spef $(ECO_FLOW)/$(1)_fast.spef \
+	  $(ECO_FLOW)/start_cells.txt eco/timing.tcl $(STAGE_INPUTS) -o $(ECO_FLOW)/$(2).odb -- \
+	  $(ECO_ENV) ECO_INPUT=$(1) ECO_OUTPUT=$(2) openroad -no_init -exit -threads $(ROUTE_THREADS) \
+	  -log $(ECO_FLOW)/logs/$(2).log eco/timing.tcl
+endef
+
+$(eval $(call eco_extraction,e2_route))
+$(eval $(call eco_timing,e2_route,e3_timing1))
+$(eval $(call eco_extraction,e3_timing1))
+$(eval $(call eco_timing,e3_timing1,e3_timing2))
+
+$(ECO_FLOW)/final.stamp: $(ECO_FLOW)/e3_timing2.stamp eco/final.tcl flow/spef.tcl $(STAGE_INPUTS) FORCE
+	$(STAMP) $@ -i $(ECO_FLOW)/e3_timing2.odb eco/final.tcl flow/spef.tcl $(STAGE_INPUTS) \
+	  -o $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef \
+	  $(ECO_FLOW)/final_slow.spef $(ECO_FLOW)/final_fast.spef -- \
+	  $(ECO_ENV) $(OPENROAD) -log $(ECO_FLOW)/logs/final.log eco/final.tcl
+
+eco-final: $(ECO_FLOW)/final.stamp

@@ -61,3 +61,34 @@ R2-2   The lane's reciprocal is slightly low, so   serious   One word of margin 
 R2-3   Rounding the mean hides a tile-change cost  serious   The fitter grants lines ahead of the first view's   ``workload`` checks the unrounded total         passes
        of up to 27 cycles                                    writes, so a tile change costs no cycle
 =====  ==========================================  ========  ==================================================  ==============================================  ========
+
+2. Release 1.1
+==============
+
+The plan of release 1.1 (an ECO on the released layout for the window
+handshake, timed on the kit's current cell views, with spare cells) was
+reviewed against the requirements, the plan and the released project by
+working cases through the RTL, the bench, the flow scripts and the sign-off
+command's rules. The following table gives each finding, the fix and what
+covers it. The status column gives the state on the working build of the
+ECO (runs/README.rst); the release run of 1.1 is still to be made.
+
+=====  ==========================================  ========  ==================================================  ==============================================  ========
+ID     Failing case                                Severity  Fix                                                 Covered by                                      Status
+=====  ==========================================  ========  ==================================================  ==============================================  ========
+RE-1   The early-answer test cannot be a           serious   The bench patch makes the ``tags`` run answer       ``tags`` of the patched bench (13 of 16         passes
+       thirteenth run, and the bench cannot read             some requests with the first sample in the cycle    requests answered early); the ECO's
+       the filtered window                                   after the handshake; the planted fault is a         ``[[fault]]`` entry (faults check)
+                                                             ``[[fault]]`` whose ``fails`` is the bench
+RE-2   A ``[frozen]`` except list naming added     serious   ``except`` lists only what the check prints, each   The ECO's ``frozen`` check                      pending
+       cells and fill matches no change                      with its reason
+RE-3   A new flop on the nearest clock leaf        serious   The flop goes on the nearest leaf with fewer than   Sign-off ``electrical`` (fanout) and            pending
+       breaks the fanout limit, and a tied spare             eight sinks within 0.05 ns of the mean arrival;     ``check-scan`` on the ECO's layout
+       flop fails the scan check                             no spare flop (specification, 10.3)
+RE-4   A registered handshake drops a first        serious   The linearizer checks a sample in the cycle after   ``tags`` of the patched bench; the planted      passes
+       sample in the next cycle and the view                 the handshake against the request's own fields      fault fails it and passes the locked bench
+       hangs                                                 (specification, 4.4)
+RE-5   The release run's record check needs the    serious   The record is renewed with ``--record`` on the      Release run of 1.1                              pending
+       ECO's rows, and two full runs do not fit              working build and committed before one release
+       one session                                           run from an empty build folder
+=====  ==========================================  ========  ==================================================  ==============================================  ========

@@ -269,6 +269,12 @@ fitter has granted every line that the slot touches (section 4.5). At the
 full rate the first slot of that view issues together with the fitter's
 start, in the cycle in which the fitter grants line 0.
 
+From release 1.1 the window handshake is registered. ``win_valid`` is the
+request flop gated by the registered handshake, so it falls in the cycle
+after the handshake as before, and ``win_ready`` meets only the handshake
+gate before a flop. The window fill and the linearizer's request start in
+the cycle after the handshake (section 10).
+
 4.3 Backprojection lanes and banks
 ----------------------------------
 
@@ -302,7 +308,12 @@ cycles (LATENCY in section 4.6).
 -------------------------
 
 The linearizer accepts at most one sample every two cycles and reads the
-channel table once per accepted sample. The filter keeps a 31-sample shift
+channel table once per accepted sample. From release 1.1 a request starts in
+the cycle after its handshake, and the acquisition buffer may present the
+first sample in that same cycle (interface specification, section 3.2). In
+that cycle the tags are checked against the request as the sequencer holds
+it (view, first channel and count), and the request registers are loaded
+with the outcome, so such a sample is accepted as in release 1.0. The filter keeps a 31-sample shift
 register, makes one output every two cycles with eight multipliers, and
 writes each word once its slope is known.
 
@@ -636,3 +647,110 @@ Utilization at the start        51.9% of the core
 Core                            2,441.28 x 1,617.84 um
 Die                             2,472.00 x 1,648.08 um, aspect 1.4999
 ==============================  ==============================================
+
+10. Release 1.1
+===============
+
+10.1 Reason
+-----------
+
+Release 1.0 is signed off on the flow scripts' platform copy of the
+standard-cell Liberty (revision 0.1.3), while the flow, the cell list and
+the timing models use the installed kit's views (revision 0.1.4). Its worst
+setup endpoints were the window handshake's (run 10, +0.099 ns at the slow
+corner), because ``win_ready`` reached the window fill, the ramp filter's
+counters and the linearizer's request registers through the sequencer's
+unregistered ``fill_start`` and ``req_start``. With the kit's views the same
+layout reads -0.001 ns there (run 12), so the timing models showed the
+acquisition buffer's 3.3 ns budget failing at chip level.
+
+Release 1.1 registers the handshake (sections 4.2 and 4.4) and is signed off
+on the kit's views at every corner. Its own target keeps 1.0 ns of setup
+slack at ``win_ready`` at the slow corner, so its sign-off times that port
+with 4.3 ns of input delay. Throughput (1,024 cycles a view), pixel latency
+(13 cycles) and the acquisition budget of section 9.4 are unchanged, since
+the first sample is still accepted in the cycle after the handshake.
+
+10.2 Method
+-----------
+
+The chip already holds release 1.0's abstract and clock insertion figures,
+so the change is an ECO on 1.0's final database, which the release flow
+rebuilds exactly. The RTL change and the bench change are patches, applied
+to a copy of the sources. The patched RTL is synthesized with the release's
+settings, and the patch stage compares every register input and output port
+of each module whose netlist changed, on random vectors over the module's
+boundary in which buses often agree. Only the endpoints that differ (the
+linearizer's tag check and request registers, and the sequencer's request,
+handshake and start outputs) get their fan-in cones from the new synthesis.
+The released cells that no longer drive anything are removed. The
+equivalence check of sign-off then proves the whole layout against the new
+synthesis.
+
+A new flop joins the clk leaf of fewer than eight sinks whose arrival lies
+within 0.05 ns of the domain's mean and which is nearest to it, and the
+shortest scan chain after its nearest flop there, so the chains stay
+balanced to one flop. The patch cells are legalized with every released
+cell locked, the spare groups go on the sites that remain free, and the
+touched nets are routed again incrementally. Two timing rounds follow on
+extracted parasitics. They repair slew, capacitance, fanout, setup and
+hold (0.03 ns margin) with every released cell held, so repair adds
+buffers and resizes only the patch's own cells.
+
+10.3 Spare cells
+----------------
+
+Groups of spare cells are placed across the core, so that a later fix can
+be made by a change to Metal1 to Metal5 alone. A group is one tie cell
+(``sg13g2_tielo``) and four logic cells whose inputs are all tied to it and
+whose outputs are left open. Every spare instance is named
+``spare_g<index>_<function>``, is dont_touch and FIRM, and sits on free
+sites of its row, in the row's orientation. No existing cell is moved.
+
+A patch is expected to need an inverted or gated enable, a missing term of
+a decode, a mux select, or a hold or slew buffer. A tie cell may drive 8
+inputs, the fanout limit, so each group holds exactly 8 inputs and the
+functions are split over two kinds of group. Drive 2 is used for the
+inverter of kind a and the buffer, which may drive several loads or a long
+net, and drive 1 elsewhere. The two kinds are listed in the following
+table, with the area of the group's tie cell included.
+
+====  ==========================================  ======  ========  ========================================
+Kind  Cells                                       Inputs  Area      Fixes
+====  ==========================================  ======  ========  ========================================
+a     ``sg13g2_inv_2``, ``sg13g2_nand2_1``,       8       38.1 um2  inverted or gated enable, decode term
+      ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``                         (INV, NAND2, NOR2, AOI21)
+b     ``sg13g2_inv_1``, ``sg13g2_buf_2``,         8       49.0 um2  mux select, hold or slew buffer, OAI21,
+      ``sg13g2_mux2_1``, ``sg13g2_o21ai_1``                         XOR2 from the MUX2 and the inverter
+====  ==========================================  ======  ========  ========================================
+
+The reach of a patch sets the grid. A net on Metal2 to Metal5 has 2.07 ohm
+and 0.173 fF per um in the platform's wire model, which is 0.194 fF per um
+at the slow corner with the sign-off scaling of 1.12. A 140 um patch net
+adds 27 fF and 4 ps of wire delay, so its load and not its resistance sets
+the limit. Into that load the weakest spare output, ``sg13g2_o21ai_1``,
+switches with 0.50 ns slew and 0.49 ns delay at the slow corner (0.2 ns
+input slew), against 0.67 ns and 0.61 ns at 200 um. A patch net is
+therefore held to 140 um on each side of a spare cell, so that its slew
+stays at a fifth of the kit's 2.51 ns transition limit.
+
+The two kinds alternate like a chessboard on a square grid of pitch p, so
+that a group of each kind lies within p of any point, counted along x plus
+y. This needs half the cells that groups of both kinds at every point
+would need for the same reach. The cells of a group are placed within a
+radius r of its grid point, so a patch net reaches a group within p + r.
+With r = 40 um and p + r = 140 um, the pitch is 100 um.
+
+The grid is centred on the core, 25 by 17 points. The 140 points inside a
+macro or its keep-out are skipped, which leaves 285 groups (143 of kind a,
+142 of kind b), that is 1,140 spare cells and 285 tie cells. With the
+fillers removed, release 1.0's core has 1,268,365 um2 of free sites, and
+the groups take 12,405 um2 of it (0.98%). Beside the keep-outs and in the
+core's corners, 0.9% of the row length lies farther than 140 um from a
+given spare function, at most 208 um.
+
+No spare flip-flop is placed. A tied flip-flop would have to sit on a scan
+chain and on a clock leaf of fewer than eight sinks to pass the scan shift
+and clock fanout checks, and a metal-only patch that needs new state
+instead takes over a register that the fix frees, or waits for a
+base-layer revision.

@@ -42,8 +42,27 @@ One VDD strap dropped, TopMetal2 OBS   FAIL pins, VDD straps and TopMetal2 free,
 Unknown LEF statement                  FAIL line 781: unexpected FOO, exit 2
 =====================================  ==================================================
 
-The abstract carries no antenna figures, since ``write_abstract_lef`` writes
-none. The integration notes, section 2, say what sits at the pins instead.
+Release 1.1 adds antenna figures. ``write_abstract_lef`` writes none, so
+``scripts/antenna_lef.py`` adds to each signal pin the gate area that an
+input reaches (``ANTENNAGATEAREA``, the sum of the kit's figures for every
+cell input on the pin's net) and the diffusion area that drives an output
+(``ANTENNADIFFAREA``, the driver's and any diode's), without a layer, from
+the kit's cell and SRAM LEFs and the database's connections. The check
+works the figures out again by its own route, reading the kit's LEFs into a
+separate database, and compares them within 0.001 um2. On release 1.0's
+layout the new abstract passed with 252 figures, and the abstract without
+them failed with 252 findings. The bad inputs:
+
+=====================================  ==================================================
+Bad input                              Result
+=====================================  ==================================================
+One gate area 0.1807 to 0.1827 um2     FAIL win_ready: ANTENNAGATEAREA 0.1827 um2, the
+                                       database and the kit give 0.1807 um2, exit 1
+One diffusion figure removed           FAIL res_valid (OUTPUT) lacks ANTENNADIFFAREA,
+                                       expected 0.7086 um2, exit 1
+Kit LEF without ``sg13g2_buf_8``'s     antenna_lef.py: clk: sg13g2_buf_8/A has no
+gate area                              ANTENNAGATEAREA, exit 1
+=====================================  ==================================================
 
 Hand-off constraints
 --------------------
@@ -89,6 +108,34 @@ arcs were therefore rewritten, as the next section of this record gives.
 A model whose ``proj_valid`` setup was scaled by 1.2 failed with
 ``proj_valid setup rise (clk): block 7.0823, model 6.8822 ns, off by
 -0.2001 beyond 0.001``.
+
+Release 1.1 closes three gaps of the model check.
+
+1. Extra arcs. ``write_timing_model`` turned the 8.0 ns maximum delay on
+   ``rst_n`` into a setup arc to ``clk`` (-1.182 ns at the slow corner),
+   which counts the clock latency. ``write_model.tcl`` now removes every
+   setup, hold, recovery and removal arc that the block does not time as a
+   clocked check against the same clock, and the check fails on any arc of
+   the model that the block's own timing lacks. On release 1.0's models it
+   failed with ``the model has a setup arc clk to rst_n that the block's own
+   timing lacks``. ``rst_n`` keeps only its pin capacitance.
+2. Session messages. The "object 'NULL' not found" messages came from
+   ``get_nets -of_objects`` on a top-level port, which returns nothing, so
+   every port was taken as unconnected and excused. The port's net now
+   comes from its terminal and the messages are gone. Every non-blank line
+   of a session log must be the session's summary or on an allow list with
+   a reason, which holds only STA-1010 (no common period of ``clk`` and
+   ``hclk``). An injected ``timing_sense : sideways;`` failed with ``model
+   session message neither parsed nor allowed``.
+3. Interpolation. The arrivals at the midpoints between the model's load
+   points (12.5, 35, 75 and 150 fF) are compared with the block's at every
+   corner, against 0.010 ns, a fifth of the hold uncertainty. On release
+   1.0's models the worst error was 5.1 ps (slow and typical, 150 fF) and
+   3.5 ps (fast). A table point raised by 0.030 ns failed with ``off by
+   -0.0149 beyond 0.010``.
+
+The check now takes about 400 s, since the block session reads its SPEF
+again for each load.
 
 Pixel update latency
 --------------------

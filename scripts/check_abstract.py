@@ -177,8 +177,7 @@ def read_pin(tokens, scale, name):
         elif word == "PORT":
             read_geometry(tokens, scale, pin.shapes)
         elif word.startswith("ANTENNA"):
-            pin.antenna.append(word)
-            tokens.statement()
+            pin.antenna.append((word, tokens.statement(), tokens.line))
         elif word in ("SHAPE", "TAPERRULE", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY",
                       "MUSTJOIN", "PROPERTY"):
             pin.other.append([word] + tokens.statement())
@@ -528,14 +527,52 @@ def check_free(macro, block, layout, top):
 # Antenna
 # ------------------------------------------------------------------------------
 
+# Figures are equal when they differ by less than this (um2)
+AREA_TOLERANCE = 0.001
+
+
+def kit_paths():
+    refs = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
+    return {"tech": os.path.join(refs, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
+            "cells": os.path.join(refs, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+            "srams": os.path.join(refs, "sg13g2_sram", "lef")}
+
+
+# The kit's views are read with OpenROAD's own LEF reader into a database of
+# their own, apart from the views that the layout was built with.
+def load_kit(block, tech_lef, cell_lef, sram_dir):
+    kit = odb.dbDatabase.create()
+    for path in (tech_lef, cell_lef):
+        if not os.path.isfile(path):
+            raise CheckError(f"no kit LEF {path}")
+    odb.read_lef(kit, tech_lef)
+    if kit.getTech() is None:
+        raise CheckError(f"no technology in {tech_lef}")
+    odb.read_lef(kit, cell_lef)
+    for name in sorted({instance.getMaster().getName() for instance in block.getInsts()}):
+        if kit.findMaster(name) is not None:
+            continue
+        path = os.path.join(sram_dir, f"{name}.lef")
+        if not os.path.isfile(path):
+            raise CheckError(f"master {name} is in neither {cell_lef} nor {sram_dir}")
+        odb.read_lef(kit, path)
+        if kit.findMaster(name) is None:
+            raise CheckError(f"{path} holds no macro {name}")
+    return kit
+
+
+# A figure given for several layers is the area that each layer joins, so
+# the pin as a whole reaches the largest.
 def gate_area(mterm):
     if not mterm.hasDefaultAntennaModel():
         return None
-    return sum(area for area, _ in mterm.getDefaultAntennaModel().getGateArea())
+    areas = [area for area, _ in mterm.getDefaultAntennaModel().getGateArea()]
+    return max(areas) if areas else None
 
 
 def diffusion_area(mterm):
-    return sum(area for area, _ in mterm.getDiffArea())
+    areas = [area for area, _ in mterm.getDiffArea()]
+    return max(areas) if areas else None
 
 
 def port_group(name):
@@ -550,71 +587,117 @@ def span(values):
     return f"{low:.3f}" if abs(high - low) < 5e-4 else f"{low:.3f}-{high:.3f}"
 
 
-def report_antenna(macro, block):
-    carried = Counter(word for pin in macro.pins.values() for word in pin.antenna)
-    signal_pins = [pin for pin in macro.pins.values() if pin.use not in ("POWER", "GROUND")]
-    bare = [pin.name for pin in signal_pins if not pin.antenna]
-    if carried:
-        info("antenna in LEF", f"{' '.join(f'{word} {count}' for word, count in sorted(carried.items()))}, "
-             f"{len(bare)} signal pins without")
-    else:
-        info("antenna in LEF", f"none of {len(signal_pins)} signal pins carries ANTENNA figures, "
-             f"write_abstract_lef has no option to write them")
-
-    # What the chip's wire meets at each port, from the cells' own LEF figures
-    groups = defaultdict(lambda: {"ports": 0, "cells": Counter(), "gate": [], "diffusion": [],
-                                  "diodes": 0, "open": 0, "unknown": 0})
-    singular = []
+def expected_antenna(block, kit):
+    """{port: (direction, gate, diffusion, diodes, cells)} and what could not be found"""
+    expected = {}
+    unknown = []
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
+        name = bterm.getName()
         direction = bterm.getIoType()
-        group = groups[(port_group(bterm.getName()), direction)]
-        group["ports"] += 1
         net = bterm.getNet()
-        iterms = list(net.getITerms()) if net is not None else []
-        if not iterms:
-            group["open"] += 1
-            singular.append(f"{bterm.getName()} ({direction}) reaches no cell")
+        if net is None:
+            unknown.append(f"{name} has no net")
             continue
-        gate = diffusion = diode_area = 0.0
+        gate = diffusion = 0.0
         diodes = 0
-        for iterm in iterms:
-            mterm = iterm.getMTerm()
-            master = iterm.getInst().getMaster()
+        cells = Counter()
+        for iterm in net.getITerms():
+            master = kit.findMaster(iterm.getInst().getMaster().getName())
+            mterm = master.findMTerm(iterm.getMTerm().getName()) if master else None
+            where = f"{iterm.getInst().getMaster().getName()}/{iterm.getMTerm().getName()}"
+            if mterm is None:
+                unknown.append(f"{name} reaches {where}, which the kit's LEF lacks")
+                continue
             if master.getType() == "CORE_ANTENNACELL":
                 diodes += 1
-                diode_area += diffusion_area(mterm)
-            else:
-                if (mterm.getIoType() == "INPUT") == (direction == "INPUT"):
-                    group["cells"][master.getName()] += 1
+                area = diffusion_area(mterm)
+                if area is None:
+                    unknown.append(f"{name} reaches diode {where} without a diffusion area")
+                diffusion += area or 0.0
+                continue
+            if (mterm.getIoType() == "INPUT") == (direction == "INPUT"):
+                cells[master.getName()] += 1
+            if mterm.getIoType() == "INPUT":
                 area = gate_area(mterm)
-                if mterm.getIoType() == "INPUT" and area is None:
-                    group["unknown"] += 1
-                    singular.append(f"{bterm.getName()} ({direction}) reaches {master.getName()}/{mterm.getName()} "
-                                    f"without a gate area")
+                if area is None:
+                    unknown.append(f"{name} reaches {where} without a gate area")
                 gate += area or 0.0
-            if mterm.getIoType() == "OUTPUT" and not any(other.getIoType() == "INPUT" and other.getSigType() == "SIGNAL"
-                                                       for other in master.getMTerms()):
-                singular.append(f"{bterm.getName()} ({direction}) is driven by {master.getName()}")
-            diffusion += diffusion_area(mterm)
+            else:
+                area = diffusion_area(mterm)
+                if area is None:
+                    unknown.append(f"{name} is driven by {where} without a diffusion area")
+                diffusion += area or 0.0
+                gate += gate_area(mterm) or 0.0
+        if direction == "OUTPUT" and diffusion == 0:
+            unknown.append(f"{name} has no driver")
+        expected[name] = (direction, gate, diffusion, diodes, cells)
+    return expected, unknown
+
+
+def check_antenna(macro, block, kit):
+    expected, unknown = expected_antenna(block, kit)
+
+    # What the chip's wire meets at each port
+    groups = defaultdict(lambda: {"ports": 0, "cells": Counter(), "gate": [], "diffusion": [], "diodes": 0})
+    notes = []
+    for name, (direction, gate, diffusion, diodes, cells) in sorted(expected.items()):
+        group = groups[(port_group(name), direction)]
+        group["ports"] += 1
+        group["cells"].update(cells)
         group["gate"].append(gate)
         group["diffusion"].append(diffusion)
+        group["diodes"] += diodes > 0
+        if direction == "INPUT" and not cells and not diodes:
+            notes.append(f"{name} (INPUT) reaches no cell, gate area 0")
         if diodes:
-            group["diodes"] += 1
-            singular.append(f"{bterm.getName()} ({direction}) has {diodes} antenna diodes, {diode_area:.3f} um2")
-
+            notes.append(f"{name} ({direction}) has {diodes} antenna diodes")
     print("      group      direction  ports  gate um2      diffusion um2  diodes  loads of inputs, drivers of outputs")
     for (name, direction), group in sorted(groups.items()):
         cells = ", ".join(f"{cell} {count}" for cell, count in group["cells"].most_common())
         print(f"      {name:<10} {direction:<10} {group['ports']:>5}  {span(group['gate']):<13} "
               f"{span(group['diffusion']):<14} {group['diodes']:>6}  {cells or '-'}")
-    for line in singular:
+    for line in notes:
         print(f"      {line}")
-    unknown = sum(group["unknown"] for group in groups.values())
-    result("antenna figures", unknown == 0,
-           f"{sum(group['ports'] for group in groups.values())} signal ports, {unknown} cell inputs "
-           f"without a gate area in their LEF")
+
+    # Inputs carry their gate area and outputs their diffusion area, and
+    # either carries the other figure too where the net has one.
+    problems = list(unknown)
+    compared = 0
+    for pin in macro.pins.values():
+        if pin.use in ("POWER", "GROUND") or pin.name not in expected:
+            continue
+        direction, gate, diffusion, _, _ = expected[pin.name]
+        figures = {"ANTENNAGATEAREA": gate, "ANTENNADIFFAREA": diffusion}
+        required = {"ANTENNAGATEAREA": direction in ("INPUT", "INOUT") or gate > 0,
+                    "ANTENNADIFFAREA": direction in ("OUTPUT", "INOUT") or diffusion > 0}
+        given = defaultdict(list)
+        for word, words, line in pin.antenna:
+            if word == "ANTENNAMODEL" and words == ["OXIDE1"]:
+                continue
+            if word not in figures or not words or (len(words) > 1 and (len(words) != 3 or words[1] != "LAYER")):
+                problems.append(f"{pin.name}: line {line}: {word} {' '.join(words)} is not a figure derived here")
+                continue
+            try:
+                given[word].append((float(words[0]), line))
+            except ValueError:
+                problems.append(f"{pin.name}: line {line}: {word} {words[0]} is not a number")
+        for word, value in figures.items():
+            if required[word] and not given[word]:
+                problems.append(f"{pin.name} ({direction}) lacks {word}, expected {value:.4f} um2")
+            for found, line in given[word]:
+                compared += 1
+                if abs(found - value) > AREA_TOLERANCE:
+                    problems.append(f"{pin.name}: line {line}: {word} {found:.4f} um2, "
+                                    f"the database and the kit give {value:.4f} um2")
+    for problem in problems[:20]:
+        print(f"      {problem}")
+    if len(problems) > 20:
+        print(f"      and {len(problems) - 20} more")
+    result("antenna figures", not problems,
+           f"{len(expected)} signal ports, {compared} LEF figures compared within {AREA_TOLERANCE} um2, "
+           f"{len(problems)} wrong, missing or underivable")
 
 
 # ------------------------------------------------------------------------------
@@ -623,9 +706,13 @@ def report_antenna(macro, block):
 
 def main():
     parser = argparse.ArgumentParser(description="Check the LEF abstract against the database and the GDS.")
-    parser.add_argument("--lef", required=True, help="abstract written by write_abstract_lef")
+    parser.add_argument("--lef", required=True, help="abstract with its antenna figures")
     parser.add_argument("--database", required=True, help="final database")
     parser.add_argument("--gds", required=True, help="final GDS")
+    kit = kit_paths()
+    parser.add_argument("--tech-lef", default=kit["tech"], help="kit's technology LEF")
+    parser.add_argument("--cell-lef", default=kit["cells"], help="kit's standard-cell LEF")
+    parser.add_argument("--sram-lef-dir", default=kit["srams"], help="folder of the kit's SRAM LEFs")
     args = parser.parse_args()
 
     _, block = load_database(args.database)
@@ -646,7 +733,7 @@ def main():
     check_supply(macro, block)
     check_obstructions(macro, block, layout, top)
     check_free(macro, block, layout, top)
-    report_antenna(macro, block)
+    check_antenna(macro, block, load_kit(block, args.tech_lef, args.cell_lef, args.sram_lef_dir))
 
     if failures:
         print(f"check_abstract: FAIL ({len(failures)} failed: {', '.join(failures)})")

@@ -12,6 +12,7 @@ import re
 import subprocess
 import sys
 import time
+from collections import Counter
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -28,21 +29,33 @@ SPEF_NAMES = {"slow": "final_slow.spef", "typ": "final.spef", "fast": "final_fas
 CHECK_TOLERANCE = 0.001
 
 # Clock-to-output tables are measured on the block at a few loads and read
-# by linear interpolation between them. At the slow corner that interpolation
-# is off by at most 1.3 ps at 0.035 pF and 5.1 ps at 0.150 pF, so the
-# tolerance is twice the larger figure. At a load of the sweep, such as the
-# SDC's 0.020 pF, only the Liberty's rounding remains.
+# by linear interpolation between them. At a load of the sweep, such as the
+# SDC's 0.020 pF, only the Liberty's rounding remains, and between two points
+# the interpolation adds its own error. Both are held to a fifth of the 0.05 ns
+# hold uncertainty, the smallest margin that the constraints give at a port.
 ARRIVAL_TOLERANCE = 0.010
+INTERPOLATION_TOLERANCE = 0.010
 
 # The clock tree arcs are scalar copies of the register latency.
 LATENCY_TOLERANCE = 0.001
+
+
+# Session messages that are expected, each with its reason. Every other
+# line of a session log fails the check.
+ALLOWED_MESSAGES = [
+    ("STA-1010", r"Warning 1010: No common period was found between clocks (\S+) and (\S+)\.",
+     "each clock in turn gets input delays on every data input, and the paths from "
+     "inputs that reach the other domain, which pair clocks of no common period, "
+     "are not recorded, since a model arc refers to one clock"),
+]
+SESSION_LINE = r"(block|model) \S+: \S+ in [0-9.]+ s"
 
 
 class CheckError(Exception):
     pass
 
 
-def run_session(side, corner, args, table, log):
+def run_session(side, corner, args, table, log, loads):
     env = dict(os.environ)
     env.update({
         "CHECK_SIDE": side,
@@ -50,6 +63,7 @@ def run_session(side, corner, args, table, log):
         "CHECK_SDC": str(args.sdc),
         "CHECK_TABLE": str(table),
         "CHECK_THREADS": str(args.threads),
+        "CHECK_LOADS": " ".join(f"{load:.6g}" for load in loads),
     })
     if side == "block":
         env["CHECK_NETLIST"] = str(args.flow / "final.v")
@@ -73,13 +87,48 @@ def run_session(side, corner, args, table, log):
     return time.time() - started
 
 
+def read_log(path):
+    """Allowed messages by pattern and count, and every line that is neither allowed nor parsed"""
+    allowed = Counter()
+    unknown = []
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or re.fullmatch(SESSION_LINE, line):
+            continue
+        for label, pattern, _ in ALLOWED_MESSAGES:
+            if re.fullmatch(pattern, line):
+                allowed[label] += 1
+                break
+        else:
+            unknown.append(f"{path.name}:{number}: {line}")
+    return allowed, unknown
+
+
+# ------------------------------------------------------------------------------
+# Load points of the models
+# ------------------------------------------------------------------------------
+
+# Midpoints between the external loads of the clock-to-output tables, which
+# write_model.tcl gives as the template output_load
+def table_midpoints(model):
+    if not model.exists():
+        raise CheckError(f"no model {model}")
+    found = re.search(r"lu_table_template\(output_load\)\s*\{[^}]*?index_1\(\"([^\"]+)\"\)", model.read_text())
+    if not found:
+        raise CheckError(f"{model} has no output_load table template")
+    points = sorted(float(value) for value in found.group(1).split(","))
+    if len(points) < 2:
+        raise CheckError(f"{model} has fewer than two load points")
+    return [round((low + high) / 2, 6) for low, high in zip(points, points[1:])]
+
+
 # ------------------------------------------------------------------------------
 # Session tables
 # ------------------------------------------------------------------------------
 
 def read_table(path):
     found = {"ports": {}, "checks": {}, "arrivals": {}, "through": {}, "latency": {},
-             "held": {}, "warnings": [], "side": None}
+             "held": {}, "warnings": [], "side": None, "model_arcs": [], "loaded": {}}
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
         kind = fields[0]
@@ -101,6 +150,12 @@ def read_table(path):
             elif kind == "arrival":
                 port, clock, bound, edge, value, start = fields[1:7]
                 found["arrivals"][(port, clock, bound, edge)] = (float(value), start)
+            elif kind == "arrival_at":
+                load, port, clock, bound, edge, value, start = fields[1:8]
+                found["loaded"][(float(load), port, clock, bound, edge)] = float(value)
+            elif kind == "model_arc":
+                source, target, role, clocks = fields[1:5]
+                found["model_arcs"].append((source, target, role, [] if clocks == "-" else clocks.split(",")))
             elif kind == "latency_report":
                 found["latency"].update(parse_latency(fields[1], fields[2]))
             else:
@@ -167,13 +222,17 @@ def compare(corner, block, model, report):
         port, clock, check, edge = key
         in_block = block["checks"].get(key)
         in_model = model["checks"].get(key)
+        if in_block and in_block[2]:
+            if in_model:
+                failures.append(f"{corner}: {port} {check} {edge} to {clock}: the block bounds it only by a "
+                                f"path delay exception (slack {in_block[0]:.3f} ns at {in_block[1]} of "
+                                f"{in_block[3]}), the model times it as a {check} check")
+            else:
+                report.append(f"  {port} {check} {edge} to {clock}: bounded in the block by a path delay "
+                              f"exception (slack {in_block[0]:.3f} ns at {in_block[1]} of {in_block[3]}), "
+                              f"no arc in the model, so the chip keeps its own bound on {port}")
+            continue
         if in_block and in_model:
-            if in_block[2]:
-                report.append(f"  {port} {check} {edge} to {clock}: the block bounds it by set_max_delay "
-                              f"without clock latency (slack {in_block[0]:.3f} ns at {in_block[1]} of "
-                              f"{in_block[3]}); the model turns it into a {check} arc to {clock} "
-                              f"(slack {in_model[0]:.3f} ns), so the chip must keep its own bound on {port}")
-                continue
             rows.append(("check", port, clock, check, edge, in_block[0], in_model[0]))
         elif in_block:
             reason = excuse(port)
@@ -198,6 +257,16 @@ def compare(corner, block, model, report):
                             f"({in_block[0]:.3f} ns) but has no arc in the model")
         else:
             failures.append(f"{corner}: the model has a {clock} to {port} arc that the block does not time")
+
+    # Clock to output between the load points
+    for key in sorted(set(block["loaded"]) | set(model["loaded"])):
+        load, port, clock, bound, edge = key
+        if key in block["loaded"] and key in model["loaded"]:
+            rows.append(("interpolation", port, clock, bound, edge,
+                         block["loaded"][key], model["loaded"][key], load))
+        else:
+            side = "block" if key in block["loaded"] else "model"
+            failures.append(f"{corner}: {port} {bound} {edge} from {clock} at {load} pF arrives only in the {side}")
 
     # Input to output
     for key in sorted(set(block["through"]) | set(model["through"])):
@@ -226,6 +295,29 @@ def compare(corner, block, model, report):
         reason = excuse(port) or "drives no timing check and is reached by no register"
         report.append(f"  {port}: no arc on either side, {reason}")
 
+    # Model arcs against the block's own timing
+    clocked = {(port, clock, check) for (port, clock, check, edge), value in block["checks"].items()
+               if not value[2]}
+    launched = {(port, clock) for port, clock, bound, edge in block["arrivals"]}
+    through = {(source, target) for source, target, clock, check, edge in block["through"]}
+    latencies = {clock for clock, bound, edge in block["latency"]}
+    checks = {"setup": "setup", "recovery": "setup", "hold": "hold", "removal": "hold"}
+    for source, target, role, clocks in model["model_arcs"]:
+        if role in checks:
+            found = [clock for clock in clocks if (target, clock, checks[role]) in clocked]
+        elif role == "Reg Clk to Q":
+            found = [clock for clock in clocks if (target, clock) in launched]
+        elif role == "combinational":
+            found = [(source, target)] if (source, target) in through else []
+        elif role in ("min clock tree path", "max clock tree path"):
+            found = [target] if target in latencies else []
+        else:
+            failures.append(f"{corner}: model arc {source} to {target} has the role {role}, not compared")
+            continue
+        if not found:
+            failures.append(f"{corner}: the model has a {role} arc {source} to {target} that the block's "
+                            f"own timing lacks")
+
     for side, tables in (("block", block), ("model", model)):
         for warning in tables["warnings"]:
             failures.append(f"{corner}: SDC warning in the {side} session: {warning}")
@@ -233,30 +325,32 @@ def compare(corner, block, model, report):
 
 
 def tolerance(kind):
-    return {"check": CHECK_TOLERANCE, "arrival": ARRIVAL_TOLERANCE,
+    return {"check": CHECK_TOLERANCE, "arrival": ARRIVAL_TOLERANCE, "interpolation": INTERPOLATION_TOLERANCE,
             "through": ARRIVAL_TOLERANCE, "latency": LATENCY_TOLERANCE}[kind]
 
 
 def summarize(corner, rows, failures):
     groups = {}
-    for kind, port, clock, bound, edge, block, model in rows:
+    for kind, port, clock, bound, edge, block, model, *at in rows:
+        load = at[0] if at else 0
         error = optimism(kind, bound, block, model)
         if kind == "latency":
             error = model - block
-        groups.setdefault((kind, bound), []).append((error, port, clock, edge, block, model))
+        groups.setdefault((kind, bound, load), []).append((error, port, clock, edge, block, model))
         if abs(error) > tolerance(kind):
-            failures.append(f"{corner}: {kind} {port} {bound} {edge} ({clock}): block {block:.4f}, "
+            where = f" at {load * 1000:g} fF" if at else ""
+            failures.append(f"{corner}: {kind} {port} {bound} {edge} ({clock}){where}: block {block:.4f}, "
                             f"model {model:.4f} ns, off by {error:+.4f} beyond {tolerance(kind):.3f}")
 
     print(f"\n{corner} corner")
-    print(f"  {'figure':<16} {'arcs':>5} {'optimism':>9} {'pessimism':>10} {'tolerance':>10} {'beyond':>7}  worst arc")
-    for (kind, bound), errors in sorted(groups.items()):
+    print(f"  {'figure':<20} {'arcs':>5} {'optimism':>9} {'pessimism':>10} {'tolerance':>10} {'beyond':>7}  worst arc")
+    for (kind, bound, load), errors in sorted(groups.items()):
         errors.sort()
         worst = max(errors, key=lambda item: abs(item[0]))
         beyond = sum(abs(item[0]) > tolerance(kind) for item in errors)
         label = {"check": bound, "arrival": f"{bound} arrival", "through": f"through {bound}",
-                 "latency": f"{bound} latency"}[kind]
-        print(f"  {label:<16} {len(errors):>5} {max(0, errors[-1][0]):>9.4f} {max(0, -errors[0][0]):>10.4f} "
+                 "latency": f"{bound} latency", "interpolation": f"{bound} at {load * 1000:g} fF"}[kind]
+        print(f"  {label:<20} {len(errors):>5} {max(0, errors[-1][0]):>9.4f} {max(0, -errors[0][0]):>10.4f} "
               f"{tolerance(kind):>10.3f} {beyond:>7}  {worst[1]} {worst[3]} ({worst[2]}) "
               f"block {worst[4]:.4f} model {worst[5]:.4f}")
 
@@ -280,15 +374,28 @@ def main():
     for corner in args.corners:
         report = []
         try:
+            loads = table_midpoints(args.models / f"fanbeam_{corner}.lib")
             tables = {}
+            messages = []
             for side in ("block", "model"):
                 table = args.work / f"{side}_{corner}.tsv"
-                seconds = run_session(side, corner, args, table, args.work / f"{side}_{corner}.log")
+                log = args.work / f"{side}_{corner}.log"
+                seconds = run_session(side, corner, args, table, log, loads)
                 print(f"{side} session at {corner}: {seconds:.1f} s")
+                allowed, unknown = read_log(log)
+                messages += [f"{corner}: {side} session message neither parsed nor allowed: {line}"
+                             for line in unknown]
+                for label, _, reason in ALLOWED_MESSAGES:
+                    if allowed[label]:
+                        print(f"  allowed: {allowed[label]} x {label}, {reason}")
                 tables[side] = read_table(table)
             rows, found = compare(corner, tables["block"], tables["model"], report)
+            found = messages + found
             if not rows:
                 found.append(f"{corner}: no arc compared")
+            for load in loads:
+                if not any(row[0] == "interpolation" and row[7] == load for row in rows):
+                    found.append(f"{corner}: no arrival compared at {load * 1000:g} fF")
             summarize(corner, rows, found)
             held = tables["block"]["held"]
             print("  set aside from the SDC: " + ", ".join(f"{count} {name}" for name, count in held.items() if count))

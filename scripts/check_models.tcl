@@ -6,6 +6,7 @@
 # CHECK_CORNER, CHECK_SDC, CHECK_TABLE (output), CHECK_THREADS; for the block
 # CHECK_NETLIST, CHECK_SPEF, PLATFORM_DIR and PDK_ROOT; for the model
 # CHECK_MODEL (max), CHECK_MIN_MODEL and CHECK_WRAPPER (Verilog written here).
+# CHECK_LOADS (pF) are the output loads between the model's table points.
 
 set started [clock milliseconds]
 
@@ -70,7 +71,11 @@ proc load_block {} {
   }
   read_verilog $netlist
   link_design fanbeam
+  read_parasitics
+}
 
+proc read_parasitics {} {
+  set spef [readable [setting CHECK_SPEF]]
   sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
   read_spef $spef
   sta::set_path_divider /
@@ -126,6 +131,7 @@ proc load_model {} {
   if {[lindex $shapes 0 1] ne [lindex $shapes 1 1]} {
     fail "the min and max models differ in their timing arcs"
   }
+  set ::model_arcs [lindex $shapes 0 1]
 
   set wrapper [setting CHECK_WRAPPER]
   set handle [open $wrapper w]
@@ -200,6 +206,22 @@ proc emit {args} {
 }
 
 emit session $side $corner
+
+# Every arc of the model, with the clocks of its related port
+if {$side eq "model"} {
+  set clocks_of {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict lappend clocks_of [get_full_name $source] [get_full_name $clock]
+    }
+  }
+  foreach arc $::model_arcs {
+    lassign $arc from to role
+    set clocks [expr {[dict exists $clocks_of $from] ? [join [dict get $clocks_of $from] ,] : "-"}]
+    emit model_arc $from $to $role $clocks
+  }
+}
+
 foreach command $held_commands {
   emit held $command $::held_count($command)
 }
@@ -222,8 +244,9 @@ foreach port [concat [all_inputs] [all_outputs]] {
   set pin [sta::get_port_pin $port]
   set value [sta::pin_sim_logic_value $pin]
   set role [expr {$port in $clock_inputs ? "clock" : [sta::pin_direction $pin]}]
-  set net [get_nets -quiet -of_objects $pin]
-  set others [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net]]}]
+  # A top-level port pin has no net of its own, only its term has one.
+  set net [[$pin term] net]
+  set others [expr {$net eq "NULL" ? 0 : [llength [get_pins -quiet -of_objects $net]]}]
   emit port [get_full_name $port] $role [expr {$value in {0 1} ? $value : "-"}] $others
 }
 
@@ -239,6 +262,38 @@ proc launch_edge_time {end} {
     fail "unparsed path tag [[$end path] tag]"
   }
   [sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]
+}
+
+# Earliest and latest arrival at every output from the registers of one
+# clock, recorded under the given kind
+proc record_arrivals {clock args} {
+  set name [get_full_name $clock]
+  foreach port [all_outputs] {
+    foreach rf {rise fall} {
+      set found {}
+      foreach end [find_timing_paths -${rf}_to $port -path_delay min_max \
+                     -group_path_count 50 -endpoint_path_count 50] {
+        if {[object_name [get_property $end startpoint_clock]] ne $name} {
+          continue
+        }
+        set start [get_property $end startpoint]
+        if {[$start is_top_level_port]} {
+          continue
+        }
+        set bound [$end min_max]
+        set time [expr {[sta::time_sta_ui [$end data_arrival_time]] - [sta::time_sta_ui [launch_edge_time $end]]}]
+        if {![dict exists $found $bound]
+            || ($bound eq "max" && $time > [lindex [dict get $found $bound] 0])
+            || ($bound eq "min" && $time < [lindex [dict get $found $bound] 0])} {
+          dict set found $bound [list $time [get_full_name $start]]
+        }
+      }
+      dict for {bound value} $found {
+        lassign $value time start
+        emit {*}$args [get_full_name $port] $name $bound $rf [format %.5f $time] $start
+      }
+    }
+  }
 }
 
 foreach clock [all_clocks] {
@@ -283,32 +338,7 @@ foreach clock [all_clocks] {
     }
   }
 
-  foreach port [all_outputs] {
-    foreach rf {rise fall} {
-      set found {}
-      foreach end [find_timing_paths -${rf}_to $port -path_delay min_max \
-                     -group_path_count 50 -endpoint_path_count 50] {
-        if {[object_name [get_property $end startpoint_clock]] ne $name} {
-          continue
-        }
-        set start [get_property $end startpoint]
-        if {[$start is_top_level_port]} {
-          continue
-        }
-        set bound [$end min_max]
-        set time [expr {[sta::time_sta_ui [$end data_arrival_time]] - [sta::time_sta_ui [launch_edge_time $end]]}]
-        if {![dict exists $found $bound]
-            || ($bound eq "max" && $time > [lindex [dict get $found $bound] 0])
-            || ($bound eq "min" && $time < [lindex [dict get $found $bound] 0])} {
-          dict set found $bound [list $time [get_full_name $start]]
-        }
-      }
-      dict for {bound value} $found {
-        lassign $value time start
-        emit arrival [get_full_name $port] $name $bound $rf [format %.5f $time] $start
-      }
-    }
-  }
+  record_arrivals $clock arrival
 }
 
 # ------------------------------------------------------------------------------
@@ -322,6 +352,27 @@ foreach clock [all_clocks] {
   report_clock_latency -clocks $clock -include_internal_latency -digits 5
   set report [sta::redirect_string_end]
   emit latency_report [get_full_name $clock] [string map {\n | \t { }} $report]
+}
+
+# ------------------------------------------------------------------------------
+# Arrivals between the load points
+# ------------------------------------------------------------------------------
+
+# OpenSTA keeps a net's reduced parasitics after a load change, so the block
+# reads its parasitics again after each set_load.
+set loads [expr {[info exists ::env(CHECK_LOADS)] ? $::env(CHECK_LOADS) : {}}]
+foreach load $loads {
+  set_load $load [all_outputs]
+  if {$side eq "block"} {
+    read_parasitics
+  }
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_virtual]} {
+      continue
+    }
+    set_output_delay 0 -clock $clock [all_outputs]
+    record_arrivals $clock arrival_at $load
+  }
 }
 
 close $out

@@ -15,7 +15,6 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 PROBE = ROOT / "tb" / "latency_tb.sv"
-BENCH = ROOT / "tb" / "fanbeam_tb.sv"
 
 SPECIFIED   = 13
 REQUIREMENT = 20
@@ -59,8 +58,8 @@ def run(command, log, timeout, tool, cwd=None):
 # Sources
 # ==============================================================================
 
-def sources(probe):
-    design = json.loads((ROOT / "design.json").read_text())
+def sources(probe, design_file):
+    design = json.loads(design_file.read_text())
     kit = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2" / "libs.ref"
 
     # The clock gate cell is the only standard cell in the RTL.
@@ -71,7 +70,8 @@ def sources(probe):
                ("RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
 
     design_files = [ROOT / name for name in design["files"]]
-    files = models + design_files + [BENCH, probe]
+    bench = [ROOT / name for name in design["bench"]["files"]]
+    files = models + design_files + bench + [probe]
     for path in files:
         if not path.is_file():
             raise CheckError(f"no source {path}")
@@ -82,13 +82,13 @@ def sources(probe):
 # Simulation
 # ==============================================================================
 
-def build(probe, work, threads, timeout):
+def build(probe, design_file, work, threads, timeout):
     objects = work / "obj"
     binary = objects / "latency"
     binary.unlink(missing_ok=True)
     command = (["verilator"] + VERILATOR_OPTIONS
                + ["-j", str(threads), "--Mdir", str(objects), "--top-module", "latency_tb", "-o", "latency"]
-               + [str(path) for path in sources(probe)])
+               + [str(path) for path in sources(probe, design_file)])
     (work / "build.cmd").write_text(" ".join(command) + "\n")
     run(command, work / "build.log", timeout, "verilator")
     if not binary.is_file():
@@ -141,6 +141,7 @@ def main():
                         help="bench plusargs of one run, repeatable (default +test=workload)")
     parser.add_argument("--limit", type=int, default=REQUIREMENT, help="cycles that fail when exceeded")
     parser.add_argument("--probe", type=Path, default=PROBE)
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json", help="design file naming the RTL and bench")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each tool")
     args = parser.parse_args()
@@ -150,7 +151,7 @@ def main():
     args.work.mkdir(parents=True, exist_ok=True)
     work = args.work.resolve()
 
-    binary = build(args.probe.resolve(), work, args.threads, args.timeout)
+    binary = build(args.probe.resolve(), args.design.resolve(), work, args.threads, args.timeout)
     results = [(plusargs, simulate(binary, plusargs, work, args.timeout)) for plusargs in runs]
 
     # Table

@@ -190,6 +190,79 @@ if {[info exists ::env(MODEL_LOADS)] && $::env(MODEL_LOADS) ne ""} {
   set loads $::env(MODEL_LOADS)
 }
 set arcs [measure_output_arcs $loads read_parasitics]
+
+# ------------------------------------------------------------------------------
+# Input checks
+# ------------------------------------------------------------------------------
+
+# write_timing_model turns an input bounded only by a path delay exception
+# into a check against the clock port, as for rst_n with its set_max_delay.
+# Every setup, hold, recovery and removal arc must match a check that the
+# block times from the input's own delay to a register of the same clock, or
+# it is removed, so that the chip keeps the input's own bound. The SDC's
+# delays stay, since OpenSTA can't replace a delay with a reference pin.
+set timed {}
+foreach port [all_inputs -no_clocks] {
+  foreach end [find_timing_paths -from $port -path_delay min_max -group_path_count 50 -endpoint_path_count 1] {
+    set start_clock [get_property $end startpoint_clock]
+    set end_clock [get_property $end endpoint_clock]
+    if {[$end is_path_delay] || [$end is_output_delay] || $start_clock in {NULL {}}
+        || $end_clock in {NULL {}} || [get_full_name $start_clock] ne [get_full_name $end_clock]} {
+      continue
+    }
+    foreach source [get_property $end_clock sources] {
+      dict set timed [list [get_full_name $port] [get_full_name $source] [$end min_max]] 1
+    }
+  }
+}
+
+proc remove_untimed_checks {text timed} {
+  set removed {}
+  set position 0
+  while {[regexp -indices -start $position {pin\("([^"]+)"\) \{} $text match name]} {
+    set name [string range $text {*}$name]
+    set open [lindex $match 1]
+    set close [group_end $text $open]
+    set body [string range $text $open $close]
+    set position [expr {$close + 1}]
+    if {![regexp {direction : input;} $body]} {
+      continue
+    }
+    set kept {}
+    set cursor 0
+    while {[regexp -indices -start $cursor {\n\s*timing\(\) \{} $body group]} {
+      set group_close [group_end $body [lindex $group 1]]
+      set group_text [string range $body [lindex $group 0] $group_close]
+      append kept [string range $body $cursor [expr {[lindex $group 0] - 1}]]
+      set cursor [expr {$group_close + 1}]
+      if {[regexp {timing_type : (setup|hold|recovery|removal)_\w+;} $group_text -> type]
+          && [regexp {related_pin : "([^"]+)";} $group_text -> clock]} {
+        set bound [expr {$type in {setup recovery} ? "max" : "min"}]
+        if {![dict exists $timed [list $name $clock $bound]]} {
+          regexp {timing_type : (\w+);} $group_text -> timing_type
+          lappend removed "$timing_type $name to $clock"
+          continue
+        }
+      }
+      append kept $group_text
+    }
+    set new_body "$kept[string range $body $cursor end]"
+    set text [string replace $text $open $close $new_body]
+    set position [expr {$open + [string length $new_body]}]
+  }
+  return [list $text $removed]
+}
+
+set handle [open $tool_model]
+lassign [remove_untimed_checks [read $handle] $timed] text removed
+close $handle
+set handle [open $tool_model w]
+puts -nonewline $handle $text
+close $handle
+foreach arc $removed {
+  puts "model $corner: removed $arc, which the block does not time against that clock"
+}
+
 write_output_arcs $tool_model $output $min_output $arcs $loads
 file delete $tool_model
 
