@@ -411,6 +411,7 @@ signoff: final eco-final
 	settings="" ; label="" ; own $(OWN_CHECKS) ; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed signoff" ; \
 	settings="$(ECO_SETTINGS)" ; label="eco:" ; own $(OWN_CHECKS) ; \
+	settings="" ; own check-eco-start ; \
 	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed eco:signoff" ; \
 	if $(MAKE) --no-print-directory $(ECO_SETTINGS) handoff ; then own $(HANDOFF_CHECKS) ; \
 	else failed="$$failed eco:handoff" ; fi ; \
@@ -422,7 +423,7 @@ signoff: final eco-final
 # Release 1.1 ECO
 # ==============================================================================
 
-.PHONY: eco-src eco-synth eco-patch eco-route eco-final eco-checks eco-signoff
+.PHONY: eco-src eco-synth eco-patch eco-route eco-final check-eco-start
 
 # The ECO starts from release 1.0's final database. Its RTL and bench are
 # patched copies, and its stages run in a folder of their own.
@@ -437,6 +438,14 @@ ECO_LIBERTY  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
                   $(SRAM_LIB_DIR)/$(macro)_slow_1p08V_125C.lib)
 
+# Release 1.0's final database as run 11 built it, from which the ECO starts
+ECO_START_SHA256 := ed5442d3870a8c312d8235fc45303d25b9f9dc94a725ef592249d080bd86d44a
+
+check-eco-start:
+	@found=$$(sha256sum $(FLOW_DIR)/final.odb | cut -d' ' -f1) ; \
+	if [ "$$found" = "$(ECO_START_SHA256)" ] ; then echo "PASS $(FLOW_DIR)/final.odb is release 1.0's (run 11)" ; \
+	else echo "FAIL $(FLOW_DIR)/final.odb has sha256 $$found, release 1.0's is $(ECO_START_SHA256)" ; exit 1 ; fi
+
 eco-src: $(ECO_SRC)/src.stamp
 
 $(ECO_SRC)/src.stamp: $(ECO_PATCHES) FORCE
@@ -447,6 +456,10 @@ $(ECO_SRC)/src.stamp: $(ECO_PATCHES) FORCE
 
 eco-synth: eco-src
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json synth
+
+# The stage rules stand only where FLOW_DIR is the release's, since the
+# checks of the ECO's layout run with FLOW_DIR set to the ECO's folder.
+ifneq ($(FLOW_DIR),$(ECO_FLOW))
 
 # Netlist patch: the changed cones of the patched RTL's synthesis go into
 # release 1.0's database
@@ -501,5 +514,7 @@ $(ECO_FLOW)/final.stamp: $(ECO_FLOW)/e3_timing2.stamp eco/final.tcl flow/spef.tc
 	  -o $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef \
 	  $(ECO_FLOW)/final_slow.spef $(ECO_FLOW)/final_fast.spef -- \
 	  $(ECO_ENV) $(OPENROAD) -log $(ECO_FLOW)/logs/final.log eco/final.tcl
+
+endif
 
 eco-final: $(ECO_FLOW)/final.stamp

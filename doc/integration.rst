@@ -40,13 +40,17 @@ each bus's span along its edge.
 The inputs ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]`` and ``ahb_htrans[0]`` are
 not read by the block, and ``res_data[48]`` is tied low.
 
-The abstract carries no antenna figures, because OpenROAD writes none. Each
-used input faces one small gate at the pin (``sg13g2_buf_1`` or
-``sg13g2_dlygate4sd1_1``, 0.11 to 0.18 um2 of gate; ``clk`` and ``hclk`` an
+The abstract carries each signal pin's antenna figures, which
+``write_abstract_lef`` does not write: ``ANTENNAGATEAREA`` on an input, the
+gate area of every cell input on the pin's net, and ``ANTENNADIFFAREA`` on
+an output, the diffusion of its driver and of any diode on the net. They
+are given without a layer, since the chip's wire meets the same gates on
+every layer. Each used input faces one small gate at the pin
+(``sg13g2_buf_1`` or ``sg13g2_dlygate4sd1_1``; ``clk`` and ``hclk`` an
 ``sg13g2_buf_8`` of 0.73 um2), and each output is driven by a buffer with
-0.30 to 0.71 um2 of diffusion. Only ``scan_en`` has antenna diodes. A chip
-wire onto an input pin must therefore be protected by the chip's own
-antenna repair, counted against that gate area.
+0.30 to 0.71 um2 of diffusion. Only ``scan_en`` has antenna diodes. The
+chip's antenna repair must count a wire onto an input against that gate
+area.
 
 3. Timing budgets
 =================
@@ -213,19 +217,19 @@ maximum clock-to-output figure, so the output arcs are measured on the
 block at five loads from 5 to 200 fF and written as tables of the load. The
 ``_min`` model holds the minimum clock-to-output delays for hold at the
 chip, to be read with ``read_liberty -min`` (or the equivalent of the chip's
-timer). The models carry a setup arc from ``rst_n`` to ``clk`` that counts
-the clock latency, which the block's own bound on ``rst_n`` does not. The
-chip must time ``rst_n`` as an asynchronous input with the 8.0 ns bound of
-section 3, not by that arc. No model of
+timer). Between the load points the tables are interpolated, and the
+arrivals at the midpoints stay within 0.010 ns of the block's own at every
+corner. ``rst_n`` is an asynchronous input, so the models carry only its
+pin capacitance and no timing arc, and the chip must bound it as the block
+does, by a maximum delay of 8.0 ns from the pin to every register it
+reaches, without clock latency (section 3). No model of
 the shift mode is delivered, because the two clocks share one tester edge
 there and the chains' timing to the pads depends on the chip's scan routing,
 so chip-level shift timing uses the netlist, the SPEF and
 fanbeam_shift.sdc.
 
-The models are written with the kit's standard-cell Liberty. Sign-off
-reads the copy of the flow scripts' platform, an earlier revision whose
-cells are about 1 to 2% faster, so a model's figures can differ from
-sign-off's by that much.
+The models are written with the kit's standard-cell Liberty (revision
+0.1.4), which release 1.1's sign-off reads too.
 
 The cell list is derived from the kit's standard-cell views by
 ``celllist.py``, which writes approved_cells.txt and the restricted views

@@ -332,18 +332,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Spare groups on the sites that are still free, whose tie nets are routed
-# with the patch
-source eco/spares.tcl
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        lappend touched [[$iterm getNet] getName]
-      }
-    }
-  }
-}
 
 # ==============================================================================
 # Routing
@@ -353,6 +341,18 @@ foreach inst [$block getInsts] {
 # before the incremental global route starts, so every net that the patch
 # touched is reconnected inside it to mark it for routing.
 global_route -start_incremental
+
+# Spare groups on the sites that are still free. Their tie nets are new in
+# this session, so the incremental route takes them.
+source eco/spares.tcl
+
+# The spares are already on legal sites. Set PLACED, they are locked with
+# the other start cells in every later legalization.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
@@ -360,23 +360,42 @@ foreach inst $new_cells {
     }
   }
 }
+# A net that the patch created has neither wire nor guide, and the
+# incremental route takes only nets that change inside it, so such a net is
+# made again here under its own name.
 set touched [lsort -unique $touched]
 set rerouted 0
+set remade 0
 foreach name $touched {
   set net [$block findNet $name]
-  if {$net == "NULL"} {
+  if {$net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   set pins [$net getITerms]
-  foreach iterm $pins {
-    $iterm disconnect
-  }
-  foreach iterm $pins {
-    $iterm connect $net
-  }
   set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
+  if {$wire == "NULL" && [$net getSigType] eq "SIGNAL"} {
+    set copy [odb::dbNet_create $block eco_remade_net]
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $copy
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $copy
+    }
+    odb::dbNet_destroy $net
+    $copy rename $name
+    incr remade
+  } else {
+    foreach iterm $pins {
+      $iterm disconnect
+    }
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
   incr rerouted
 }
@@ -392,9 +411,34 @@ for {set round 0} {$round < 3 && [regexp {Found ([1-9][0-9]*) net violations} $a
   detailed_route -output_drc $drc_report -verbose 1
   tee -variable antenna_log {check_antennas -report_file $flow_dir/reports/e2_route_antennas.log}
 }
+# The placer's site map dates from the legalization above, before the spare
+# groups, so it is built again with every cell locked before the fillers go in.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
+
+# Every signal net with a load must have a wire
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] != "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  lappend unrouted [$net getName]
+}
+if {[llength $unrouted] > 0} {
+  fail "[llength $unrouted] nets have no wire after routing: [lrange $unrouted 0 9]"
+}
 
 set violations 0
 if {[file exists $drc_report]} {
@@ -413,6 +457,7 @@ write_stage e2_route
 puts $rpt "\n== Routing\n"
 puts $rpt [format "%-28s %8d" "patch cells placed" [llength $new_cells]]
 puts $rpt [format "%-28s %8d" "nets routed again" $rerouted]
+puts $rpt [format "%-28s %8d" "of them made in the patch" $remade]
 puts $rpt [format "%-28s %8d" "router violations" $violations]
 puts $rpt [format "%-28s %8s" "antenna nets" [expr {[info exists antenna_nets] ? $antenna_nets : "?"}]]
 puts $rpt [format "%-28s %8d s" "stage run time" [expr {[clock seconds] - $start}]]

@@ -14,40 +14,53 @@
 #
 --- a/rtl/linearizer.sv
 +++ b/rtl/linearizer.sv
-@@ -43,6 +43,10 @@
+@@ -43,6 +43,15 @@
      logic [8:0]         expected_channel;
      logic [7:0]         samples_left;
      logic               transfer;
 +    logic               check_active;
-+    logic [9:0]         check_view;
 +    logic [8:0]         check_channel;
-+    logic [7:0]         check_left;
++    logic               held_view_match;
++    logic               held_channel_match;
++    logic               first_view_match;
++    logic               first_channel_match;
++    logic [8:0]         next_channel;
++    logic [7:0]         next_left;
++    logic               last_sample;
      logic               view_match;
      logic               channel_match;
      logic               accept;
-@@ -115,10 +119,18 @@
+@@ -115,10 +124,26 @@
      // Tag check
      // --------------------------------------------------------------------------
  
 +    // A request starts in the cycle after its handshake, and the first sample
 +    // may arrive in that cycle. Its tags are then checked against the request
-+    // itself, which the sequencer holds.
++    // itself, which the sequencer holds. Both checks and both next values are
++    // formed side by side, so that req_start, a register output with many
++    // loads, only selects among them.
++    assign held_view_match     = (proj_view == request_view);
++    assign held_channel_match  = (proj_channel == expected_channel);
++    assign first_view_match    = (proj_view == req_view);
++    assign first_channel_match = (proj_channel == req_first);
++
 +    assign check_active  = request_active || req_start;
-+    assign check_view    = req_start ? req_view : request_view;
 +    assign check_channel = req_start ? req_first : expected_channel;
-+    assign check_left    = req_start ? req_count : samples_left;
++    assign view_match    = req_start ? first_view_match : held_view_match;
++    assign channel_match = req_start ? first_channel_match : held_channel_match;
++    assign next_channel  = req_start ? req_first + 9'd1 : expected_channel + 9'd1;
++    assign next_left     = req_start ? req_count - 8'd1 : samples_left - 8'd1;
++    assign last_sample   = req_start ? req_count == 8'd1 : samples_left == 8'd1;
 +
      assign transfer      = proj_valid && proj_ready;
 -    assign view_match    = (proj_view == request_view);
 -    assign channel_match = (proj_channel == expected_channel);
 -    assign accept        = transfer && request_active && view_match && channel_match;
-+    assign view_match    = (proj_view == check_view);
-+    assign channel_match = (proj_channel == check_channel);
 +    assign accept        = transfer && check_active && view_match && channel_match;
  
      // ready drops for one cycle after each accepted sample
      always_ff @(posedge clk or negedge rst_n) begin
-@@ -128,29 +140,31 @@
+@@ -128,29 +153,31 @@
              tag_error_inc <= 1'b0;
          end else begin
              proj_ready    <= !accept;
@@ -61,7 +74,7 @@
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              request_active <= 1'b0;
-+        end else if (accept && check_left == 8'd1) begin
++        end else if (accept && last_sample) begin
 +            request_active <= 1'b0;
          end else if (req_start) begin
              request_active <= 1'b1;
@@ -76,8 +89,8 @@
 +            request_view <= req_view;
 +        end
 +        if (accept) begin
-+            expected_channel <= check_channel + 9'd1;
-+            samples_left     <= check_left - 8'd1;
++            expected_channel <= next_channel;
++            samples_left     <= next_left;
 +        end else if (req_start) begin
              expected_channel <= req_first;
              samples_left     <= req_count;
@@ -87,7 +100,7 @@
          end
      end
  
-@@ -168,9 +182,9 @@
+@@ -168,9 +195,9 @@
          end
      end
  

@@ -19,7 +19,8 @@ set start  [clock seconds]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # The released cells keep their masters and places, so repair works only on
-# the patch's cells and nets and on the buffers it adds.
+# the patch's cells and nets and on the buffers it adds. Fillers come and go
+# with every round.
 set fh [open $flow_dir/start_cells.txt]
 set start_cells [dict create]
 foreach name [split [read $fh] "\n"] {
@@ -28,14 +29,35 @@ foreach name [split [read $fh] "\n"] {
   }
 }
 close $fh
+# The resizer cannot buffer a net in front of a held load, so the cells on
+# the nets of the patch's own cells stay free. Legalization locks them all
+# the same, so a resized one keeps its place.
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      dict set free [[$other getInst] getName] 1
+    }
+  }
+}
 set held {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER" || [dict exists $free [$inst getName]]} {
+    continue
+  }
   if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
 }
-puts "released cells held: [llength $held]"
+puts "released cells held: [llength $held], on the patch's nets: [dict size $free]"
 
 proc timing_rows {} {
   set rows {}
@@ -110,6 +132,7 @@ global_route -start_incremental
 
 # A tie net that extraction splits gets a second tie cell for the loads that
 # were left without parasitics, so that no route has to join the two parts.
+# A spare group's second tie cell is held like its spares.
 set tie_loads [dict create]
 if {$partial >= 0} {
   set driver ""
@@ -128,7 +151,7 @@ if {$partial >= 0} {
 set split_ties 0
 dict for {driver loads} $tie_loads {
   set master [[[$block findITerm $driver] getInst] getMaster]
-  set name [format "tie_split_%d" $split_ties]
+  set name [format "eco_tie_split_%d" $split_ties]
   set tie [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
   foreach iterm [$tie getITerms] {
@@ -136,6 +159,9 @@ dict for {driver loads} $tie_loads {
       $iterm connect $net
     }
   }
+  set old_net [[$block findITerm $driver] getNet]
+  set net_held [$old_net isDoNotTouch]
+  $old_net setDoNotTouch 0
   set sum_x 0
   set sum_y 0
   foreach load $loads {
@@ -144,16 +170,30 @@ dict for {driver loads} $tie_loads {
       fail "no pin $load on the split tie net of $driver"
     }
     lassign [$iterm getAvgXY] found x y
+    set inst [$iterm getInst]
+    set was_held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch $was_held
+    if {$was_held} {
+      $tie setDoNotTouch 1
+    }
     incr sum_x $x
     incr sum_y $y
   }
+  $old_net setDoNotTouch $net_held
+  $net setDoNotTouch $net_held
   $tie setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
   $tie setPlacementStatus PLACED
   incr split_ties
 }
 puts "tie cells added for split tie nets: $split_ties"
+
+# Hold is repaired first, on the extracted parasitics alone. The placement
+# estimates below shorten the clock leaves' wires, which hid a hold miss of
+# 0.008 ns at an input register of the patch through two rounds.
+repair_timing -hold -hold_margin 0.03
 
 # Nets that repair_design changes are estimated from placement, the rest
 # keep their extracted parasitics. Estimates from the incremental global
@@ -174,16 +214,20 @@ puts "after repair_design\n[join [timing_rows] "\n"]"
 # Buffer removal is skipped, since its slew estimate crashed on extracted
 # parasitics (rsz::Resizer::stitchTrees).
 repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.03
 foreach inst $held {
   $inst setDoNotTouch 0
 }
 
-# Only new and resized cells move in legalization
+# The released cells keep their places in legalization, resized or not, and
+# only the patch's own cells and the new buffers move
 set locked {}
+set resized_start 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $start_cells $name]} {
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized_start
+    }
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -260,6 +304,7 @@ write_stage $output
 set rpt [open $report w]
 puts $rpt "== ECO round on $input\n"
 puts $rpt [format "%-28s %8d" "new, moved or resized cells" $changed_cells]
+puts $rpt [format "%-28s %8d" "released cells resized" $resized_start]
 puts $rpt [format "%-28s %8d" "nets routed again" [dict size $changed_nets]]
 puts $rpt [format "%-28s %8d" "of them with split parasitics" [dict size $split_nets]]
 puts $rpt [format "%-28s %8d" "router violations" $violations]

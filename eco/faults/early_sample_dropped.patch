@@ -3,16 +3,22 @@
 # of the request's own fields, so such a sample is dropped.
 --- a/build/eco/src/rtl/linearizer.sv
 +++ b/build/eco/src/rtl/linearizer.sv
-@@ -123,9 +123,9 @@
-     // may arrive in that cycle. Its tags are then checked against the request
-     // itself, which the sequencer holds.
+@@ -135,12 +135,12 @@
+     assign first_channel_match = (proj_channel == req_first);
+ 
      assign check_active  = request_active || req_start;
--    assign check_view    = req_start ? req_view : request_view;
 -    assign check_channel = req_start ? req_first : expected_channel;
--    assign check_left    = req_start ? req_count : samples_left;
-+    assign check_view    = request_view;
+-    assign view_match    = req_start ? first_view_match : held_view_match;
+-    assign channel_match = req_start ? first_channel_match : held_channel_match;
+-    assign next_channel  = req_start ? req_first + 9'd1 : expected_channel + 9'd1;
+-    assign next_left     = req_start ? req_count - 8'd1 : samples_left - 8'd1;
+-    assign last_sample   = req_start ? req_count == 8'd1 : samples_left == 8'd1;
 +    assign check_channel = expected_channel;
-+    assign check_left    = samples_left;
++    assign view_match    = held_view_match;
++    assign channel_match = held_channel_match;
++    assign next_channel  = expected_channel + 9'd1;
++    assign next_left     = samples_left - 8'd1;
++    assign last_sample   = samples_left == 8'd1;
  
      assign transfer      = proj_valid && proj_ready;
-     assign view_match    = (proj_view == check_view);
+     assign accept        = transfer && check_active && view_match && channel_match;
