@@ -40,8 +40,8 @@ each bus's span along its edge.
 The inputs ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]`` and ``ahb_htrans[0]`` are
 not read by the block, and ``res_data[48]`` is tied low.
 
-The abstract carries each signal pin's antenna figures, which
-``write_abstract_lef`` does not write: ``ANTENNAGATEAREA`` on an input, the
+From release 1.1 the abstract carries each signal pin's antenna figures,
+which ``write_abstract_lef`` does not write: ``ANTENNAGATEAREA`` on an input, the
 gate area of every cell input on the pin's net, and ``ANTENNADIFFAREA`` on
 an output, the diffusion of its driver and of any diode on the net. They
 are given without a layer, since the chip's wire meets the same gates on
@@ -219,8 +219,10 @@ block at five loads from 5 to 200 fF and written as tables of the load. The
 chip, to be read with ``read_liberty -min`` (or the equivalent of the chip's
 timer). Between the load points the tables are interpolated, and the
 arrivals at the midpoints stay within 0.010 ns of the block's own at every
-corner. ``rst_n`` is an asynchronous input, so the models carry only its
-pin capacitance and no timing arc, and the chip must bound it as the block
+corner (measured at every corner from release 1.1). ``rst_n`` is an
+asynchronous input, so the models of release 1.1 carry only its pin
+capacitance and no timing arc (release 1.0's carry a setup arc to ``clk``
+that counts the clock latency), and the chip must bound it as the block
 does, by a maximum delay of 8.0 ns from the pin to every register it
 reaches, without clock latency (section 3). No model of
 the shift mode is delivered, because the two clocks share one tester edge
@@ -229,7 +231,9 @@ so chip-level shift timing uses the netlist, the SPEF and
 fanbeam_shift.sdc.
 
 The models are written with the kit's standard-cell Liberty (revision
-0.1.4), which release 1.1's sign-off reads too.
+0.1.4), which release 1.1's sign-off reads too. Release 1.0 is signed off
+on the flow scripts' platform copy (revision 0.1.3), whose cells are about
+1 to 2% faster.
 
 The cell list is derived from the kit's standard-cell views by
 ``celllist.py``, which writes approved_cells.txt and the restricted views

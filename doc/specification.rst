@@ -313,7 +313,9 @@ the cycle after its handshake, and the acquisition buffer may present the
 first sample in that same cycle (interface specification, section 3.2). In
 that cycle the tags are checked against the request as the sequencer holds
 it (view, first channel and count), and the request registers are loaded
-with the outcome, so such a sample is accepted as in release 1.0. The filter keeps a 31-sample shift
+with the outcome, so such a sample is accepted as in release 1.0. Both tag
+checks and both next values (channel and count) are formed side by side, so
+that the registered start only selects among them. The filter keeps a 31-sample shift
 register, makes one output every two cycles with eight multipliers, and
 writes each word once its slope is known.
 
@@ -680,7 +682,8 @@ rebuilds exactly. The RTL change and the bench change are patches, applied
 to a copy of the sources. The patched RTL is synthesized with the release's
 settings, and the patch stage compares every register input and output port
 of each module whose netlist changed, on random vectors over the module's
-boundary in which buses often agree. Only the endpoints that differ (the
+boundary in which buses often agree, and takes every bit of a register
+whose bits differ. Only the endpoints that differ (the
 linearizer's tag check and request registers, and the sequencer's request,
 handshake and start outputs) get their fan-in cones from the new synthesis.
 The released cells that no longer drive anything are removed. The

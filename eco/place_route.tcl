@@ -110,13 +110,13 @@ puts $rpt [format "%-28s %10d" "clk register pins" [llength $arrivals]]
 # Each new flop goes on the nearest leaf with room whose arrival lies within
 # 0.05 ns of the mean, so that the neighbours' balance against the released
 # insertion figures still holds.
-proc centre {inst} {
+proc centre {inst {fanout 16}} {
   set x 0
   set y 0
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net == "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+    if {$net == "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $fanout} {
       continue
     }
     foreach other [$net getITerms] {
@@ -302,11 +302,12 @@ puts $rpt [format "%-8s %8d" total $total]
 # Fillers take every free site, so they go until routing is done
 remove_fillers
 
-# Each patch cell starts at the centre of its placed neighbours, a few
-# passes so that cells joined only to other patch cells follow them.
-for {set pass 0} {$pass < 4} {incr pass} {
+# Each patch cell starts at the centre of its placed neighbours, in passes
+# so that cells joined only to other patch cells follow them. A cell joined
+# only to nets of high fanout takes those nets too in the last passes.
+for {set pass 0} {$pass < 12} {incr pass} {
   foreach inst $new_cells {
-    set target [centre $inst]
+    set target [centre $inst [expr {$pass < 8 ? 16 : 100000}]]
     if {$target ne {}} {
       $inst setLocation {*}$target
       $inst setPlacementStatus PLACED

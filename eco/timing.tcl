@@ -275,9 +275,11 @@ set drc_report $flow_dir/reports/${output}_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 tee -variable antenna_log {check_antennas -report_file $flow_dir/reports/${output}_antennas.log}
 
-# One round of diodes left a net over the ratio once, so up to three run
+# One round of diodes left a net over the ratio once, so up to three run.
+# The diodes' own incremental route may leave guides marked congested, as
+# the patch's route does, and the detailed router would refuse them.
 for {set round 0} {$round < 3 && [regexp {Found ([1-9][0-9]*) net violations} $antenna_log]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -allow_congestion
   global_connect
   detailed_route -output_drc $drc_report -verbose 1
   tee -variable antenna_log {check_antennas -report_file $flow_dir/reports/${output}_antennas.log}

@@ -18,6 +18,11 @@ empty build folder, gave **SIGNOFF PASS** under the release bars in both
 modes at every corner, and every own check and hand-off check passed, so
 nothing stands in signoff/pending. That run is release 1.0.
 
+Release 1.1, an ECO on release 1.0's layout that registers the window
+handshake, signs off on the kit's current cell views and adds spare cells,
+is in progress and not signed off (see "Release 1.1" below). The figures
+below are release 1.0's.
+
 ## Targets and results
 
 Figures come from run 11 on commit 609fc6b (extracted parasitics, sign-off
@@ -83,6 +88,48 @@ Open in the release:
 - The four-state check runs on the final netlist, since Icarus cannot read
   the RTL.
 
+## Release 1.1 (in progress)
+
+Release 1.1 keeps release 1.0's RTL, flow scripts and sign-off configuration,
+so that `make` rebuilds 1.0's database exactly, and changes it by an ECO
+(specification, section 10). Its parts are in eco/:
+
+| File | Role |
+|---|---|
+| rtl.patch | registered window handshake; the linearizer checks a first sample in the cycle after the handshake against the request itself |
+| bench.patch | the `tags` run answers some requests with the first sample in the cycle after the handshake |
+| faults/early_sample_dropped.patch | planted fault, caught by the patched bench and not by the locked one |
+| design.json, window_margin.sdc | the patched sources, and the ECO's 1.0 ns setup margin at `win_ready` |
+| netlist_patch.py | copies the changed cones of the patched RTL's synthesis into 1.0's database |
+| place_route.tcl, spares.tcl | clock leaves and scan for new flops, spare groups, legalization and incremental routing |
+| timing.tcl, final.tcl | two repair rounds with 1.0's cells held, and the final layout |
+
+signoff/fanbeam_eco.toml names the kit's standard-cell Liberty at every
+corner, a `[frozen]` table against 1.0's database, the planted fault and
+goals that hold each domain's mean clock arrival within 0.010 ns of 1.0's.
+`make signoff` builds and signs off 1.0 as released, then the ECO, then the
+hand-off views of the ECO's layout; `make ci` also runs the patched bench.
+
+Done so far (runs/run12_eco_start.rst, runs/run13_eco_working.rst):
+- 1.0's database timed on the kit's views: -0.0015 ns at `win_ready`
+  against the 3.3 ns budget, next worst class +0.055 ns (register read).
+- RTL and bench patches: every bench run passes on the patched RTL, 1,024
+  cycles per view, 13 cycles of pixel latency; the faults check passes.
+- On the working build folder the ECO's stages ran to a routed layout; one
+  full sign-off of an earlier build passed 28 checks (frozen, equiv, rtl,
+  gatesim, coverage, mutants, DRC, goals and faults among them) and failed
+  routing, LVS and parasitics on 152 patch nets that the incremental route
+  had skipped. That is fixed in the stage scripts.
+- Hand-off views: antenna figures in the abstract, no `rst_n` arc in the
+  models, every session message of the model check parsed or listed, and
+  the interpolation error measured at all three corners, each check seen to
+  fail (runs/handoff_checks.rst), on release 1.0's views.
+
+Open in release 1.1: the ECO's repair rounds and sign-off on the fixed
+stages, the ECO's rows in runs/signoff.csv, the views built from the ECO's
+layout, the integration notes' "Changes from 1.0" section, and the release
+run from an empty build folder.
+
 ## Closed and open
 
 Closed:
@@ -107,7 +154,7 @@ Closed:
   LVS met.
 - Hand-off views and their checks, and the integration notes.
 
-Open: the items listed under release 1.0.
+Open: the items listed under release 1.0, and release 1.1 as listed above.
 
 ## Hand-off
 
@@ -139,7 +186,8 @@ SG13G2 kit (`$PDK_ROOT`). Flow stages run on 6 threads, and detailed
 routing and the ECO rounds on 10.
 
 The test command is `make ci`. It runs the model self-test, the bench,
-coverage and mutants through `signoff run --only`, the latency run, the flow
+coverage and mutants through `signoff run --only`, the latency run, the
+ECO's patched bench (`make eco-bench`), the flow
 through global placement with the floorplan check, and `signoff run
 --early` on the placed database.
 
@@ -152,6 +200,7 @@ through global placement with the floorplan check, and `signoff run
 | `make route` | fill and detailed route |
 | `make eco` | three rounds of extraction, repair and routing of the changed nets |
 | `make final` | final database, netlist, SPEF and GDS |
+| `make eco-final` | release 1.1's ECO on the final database: patched synthesis, netlist patch, routing, repair rounds, final layout in build/eco/flow |
 | `make signoff` | the whole flow, the own checks, `signoff run`, the hand-off views and their checks |
 | `make handoff` | after a sign-off run: LEF abstract, Liberty models, netlist, SPEF, GDS, SDCs, pin table |
 | `make check-latency` | pixel update latency of the RTL against 20 cycles |
