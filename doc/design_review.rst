@@ -71,7 +71,8 @@ reviewed against the requirements, the plan and the released project by
 working cases through the RTL, the bench, the flow scripts and the sign-off
 command's rules. The following table gives each finding, the fix and what
 covers it. The status column gives the state on the working build of the
-ECO (runs/README.rst); the release run of 1.1 is still to be made.
+ECO (run 13), whose sign-off still misses setup; the release run of 1.1 is
+still to be made.
 
 =====  ==========================================  ========  ==================================================  ==============================================  ========
 ID     Failing case                                Severity  Fix                                                 Covered by                                      Status
@@ -80,9 +81,9 @@ RE-1   The early-answer test cannot be a           serious   The bench patch mak
        thirteenth run, and the bench cannot read             some requests with the first sample in the cycle    requests answered early); the ECO's
        the filtered window                                   after the handshake; the planted fault is a         ``[[fault]]`` entry (faults check)
                                                              ``[[fault]]`` whose ``fails`` is the bench
-RE-2   A ``[frozen]`` except list naming added     serious   ``except`` lists only what the check prints, each   The ECO's ``frozen`` check                      pending
+RE-2   A ``[frozen]`` except list naming added     serious   ``except`` lists only what the check prints, each   The ECO's ``frozen`` check                      passes
        cells and fill matches no change                      with its reason
-RE-3   A new flop on the nearest clock leaf        serious   The flop goes on the nearest leaf with fewer than   Sign-off ``electrical`` (fanout) and            pending
+RE-3   A new flop on the nearest clock leaf        serious   The flop goes on the nearest leaf with fewer than   Sign-off ``electrical`` (fanout) and            passes
        breaks the fanout limit, and a tied spare             eight sinks within 0.05 ns of the mean arrival;     ``check-scan`` on the ECO's layout
        flop fails the scan check                             no spare flop (specification, 10.3)
 RE-4   A registered handshake drops a first        serious   The linearizer checks a sample in the cycle after   ``tags`` of the patched bench; the planted      passes

@@ -154,6 +154,11 @@ dict for {driver loads} $tie_loads {
   set name [format "eco_tie_split_%d" $split_ties]
   set tie [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
+
+  # A held cell is skipped by global_connect, so the supplies are joined here
+  foreach supply {VDD VSS} {
+    [$tie findITerm $supply] connect [$block findNet $supply]
+  }
   foreach iterm [$tie getITerms] {
     if {[$iterm isOutputSignal]} {
       $iterm connect $net

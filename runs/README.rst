@@ -27,7 +27,7 @@ Run    Commit     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 10     55e6a24    sign-off, PASS    +0.099    0.000     +0.041     0         0      1,401,635   run10_signoff.rst
 11     609fc6b    release, PASS     +0.099    0.000     +0.041     0         0      1,401,635   run11_release.rst
 12     c3190cc    1.0, kit's views  -1.002    -15.33    +0.030     n/a       n/a    1,401,635   run12_eco_start.rst
-13     cc33d9d    ECO, route        -3.660    n/a       n/a        0         n/a    n/a         run13_eco_working.rst
+13     921e97d    ECO, sign-off     -2.092    -21.2     +0.030     0         n/a    1,415,100   run13_eco_working.rst
 =====  =========  ================  ========  ========  =========  ========  =====  ==========  ====================================
 
 Runs 1 and 3 ran on RTL that was not committed on its own. Run 1 had neither
@@ -48,8 +48,8 @@ final database with the tree, the hold cells and the diodes. Runs 10 and
 hand-off views as well and applied the release bars. Run 12 timed run 11's
 database with the ECO's configuration (the kit's cell views, and 4.3 ns of
 input delay at ``win_ready``, 1.0 ns beyond the acquisition buffer's budget).
-Run 13 gives the flow's reading of the ECO's routed layout before repair
-(section "State at the end of the run" of its record).
+Run 13 gives the sign-off figures of the ECO's final build on the working
+build folder, without DRC.
 Run 6's
 sign-off TNS was not kept when its build folder was lost; the flow's own
 nominal extraction read -527.967 ns there.

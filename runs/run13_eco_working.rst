@@ -95,10 +95,75 @@ not committed, since the run's slack does not hold for a routed patch.
 State at the end of the run
 ===========================
 
-The build with the faster linearizer patch has passed the netlist patch,
-placement and routing (277 patch cells, 385 nets routed again, 0 router
-violations, 0 antenna nets). Before repair, setup at the slow corner read
--3.660 ns from the handshake register (43 loads, 2.65 ns on its output).
-Repair round 1 reached +0.024 ns on estimates and then stopped on DRT-0352,
-whose fix is in the stage scripts. The remaining rounds, the final stage,
-the ECO's sign-off, the record and the release run are still to be made.
+The build with the faster linearizer patch ran to a final layout (commit
+921e97d with the supply fix of the split spare tie): 277 patch cells, 385
+nets routed again in the patch stage, 0 router violations and 0 antenna
+nets in every stage, both rounds holding every release 1.0 cell (0
+resized). The flow's timing after each stage, at the slow corner for setup
+and the fast corner for hold:
+
+==============================  =========  =========  ========
+Stage                           Setup WNS  Setup TNS  Hold WNS
+==============================  =========  =========  ========
+Patch routed, before repair     -3.660     -51.864    +0.030
+After round 1                   -2.347     -22.837    +0.030
+Final (after round 2)           -2.093     -21.208    +0.030
+==============================  =========  =========  ========
+
+Every failing endpoint is a linearizer register behind the handshake
+register (``fill_start``, which drives ``req_start``). The worst path runs
+from it through three fanout buffers and 12 gates of the patched tag check
+and increment to ``expected_channel[8]``. The mapper merged the selection by
+``req_start`` into the compare and the increment, so the side-by-side form
+of the patch does not survive synthesis, and the patch cells, placed at the
+centre of their placed neighbours, drive wires of 40 to 70 fF with
+single-drive gates (a ``nor4_1`` takes 1.16 ns). Round 1's repair reached
++0.024 ns on its estimates, and the extraction read -2.347 ns.
+
+The next steps, in order: place the patch cells by an incremental global
+placement with the released cells fixed, so that each cone sits between its
+sources and its registers; give the handshake register's loads one buffer
+tree from the patch stage; and, if the depth remains, rework the patch's
+check so that the mapper keeps ``req_start`` as the last select before the
+registers. The ECO's sign-off on this build follows below.
+
+Sign-off of the final build
+===========================
+
+``signoff run signoff/fanbeam_eco.toml --only`` with every check but
+``drc`` (38 minutes on the earlier build, left out for time) and ``record``
+ran on that final layout, with its own output folder. It gave SIGNOFF FAIL
+with 29 checks passed and only ``slack`` failed:
+
+::
+
+    FAIL  slack        41 of 42 items passed, 140 s
+            fail setup/func/slow_1p08V_125C: -2.0922 ns (at least 0), u_sequencer/fill_start$_DFF_PN0_/Q
+            to u_linearizer/expected_channel[8]$_DFFE_PP_/D; 19 of 19309 endpoints miss, by 21.2 ns in all
+    PASS  routing      6 of 6 items passed, 424 s
+    PASS  lvs          12 of 12 items passed, 702 s
+    PASS  frozen       7 of 7 items passed, 261 s
+            note: placement: frozen.except allows 174 changes
+    figures: power_mw=75.277 setup_slack_ns=-2.0922 hold_slack_ns=0.030493
+
+Routing, parasitics and LVS pass now that every patch net is routed. The
+``frozen`` figures were cells_added 1,722, cells_removed 174, cells_resized
+0, cells_moved 0 and nets_rerouted 1,346. Hold at the fast corner reads
++0.030 ns, setup at the typical and fast corners +1.104 and +2.307 ns. The
+mean clock arrivals against release 1.0's (integration notes, section 4):
+
+======  =====  =========  =========
+Corner  Clock  1.0 (ns)   ECO (ns)
+======  =====  =========  =========
+slow    clk    1.985      1.985
+slow    hclk   0.695      0.695
+typ     clk    1.238      1.237
+typ     hclk   0.437      0.437
+fast    clk    0.811      0.810
+fast    hclk   0.294      0.294
+======  =====  =========  =========
+
+The own checks of the ECO's layout (``check-clock-final``,
+``check-hold-final``, ``check-outline``, ``check-cells``, ``check-tm2``,
+``check-scan``, ``check-xstate``, ``check-latency``) were run on the fourth
+build only, where they passed, and not on this one.

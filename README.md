@@ -20,7 +20,7 @@ nothing stands in signoff/pending. That run is release 1.0.
 
 Release 1.1, an ECO on release 1.0's layout that registers the window
 handshake, signs off on the kit's current cell views and adds spare cells,
-is in progress and not signed off (see "Release 1.1" below). The figures
+is in progress and not signed off (its setup misses by 2.092 ns in run 13) (see "Release 1.1" below). The figures
 below are release 1.0's.
 
 ## Targets and results
@@ -115,18 +115,21 @@ Done so far (runs/run12_eco_start.rst, runs/run13_eco_working.rst):
   against the 3.3 ns budget, next worst class +0.055 ns (register read).
 - RTL and bench patches: every bench run passes on the patched RTL, 1,024
   cycles per view, 13 cycles of pixel latency; the faults check passes.
-- On the working build folder the ECO's stages ran to a routed layout; one
-  full sign-off of an earlier build passed 28 checks (frozen, equiv, rtl,
-  gatesim, coverage, mutants, DRC, goals and faults among them) and failed
-  routing, LVS and parasitics on 152 patch nets that the incremental route
-  had skipped. That is fixed in the stage scripts.
+- On the working build folder the ECO's stages run to a final layout
+  (run 13). Its sign-off, every check but DRC and record, passed 29 checks
+  (frozen with 0 cells moved or resized, equiv, rtl, gatesim, coverage,
+  mutants, routing, LVS, antenna, IR drop, goals and faults among them) and
+  failed setup: -2.092 ns at the slow corner on 19 linearizer registers
+  behind the registered handshake. Hold is +0.030 ns, and the mean clock
+  arrivals stay within 0.001 ns of 1.0's. signoff/pending lists the misses.
 - Hand-off views: antenna figures in the abstract, no `rst_n` arc in the
   models, every session message of the model check parsed or listed, and
   the interpolation error measured at all three corners, each check seen to
   fail (runs/handoff_checks.rst), on release 1.0's views.
 
-Open in release 1.1: the ECO's repair rounds and sign-off on the fixed
-stages, the ECO's rows in runs/signoff.csv, the views built from the ECO's
+Open in release 1.1: the ECO's setup at the slow corner (placement of the
+patch cells and the mapped depth of the tag check, runs/run13_eco_working.rst),
+DRC and the own checks on its final build, the ECO's rows in runs/signoff.csv, the views built from the ECO's
 layout, the integration notes' "Changes from 1.0" section, and the release
 run from an empty build folder.
 
