@@ -96,7 +96,7 @@ State at the end of the run
 ===========================
 
 The build with the faster linearizer patch ran to a final layout (commit
-921e97d with the supply fix of the split spare tie): 277 patch cells, 385
+db8a42c, whose split spare tie has its supplies joined): 277 patch cells, 385
 nets routed again in the patch stage, 0 router violations and 0 antenna
 nets in every stage, both rounds holding every release 1.0 cell (0
 resized). The flow's timing after each stage, at the slow corner for setup
