@@ -240,10 +240,10 @@ XSTATE_NETLIST ?= $(FINAL_NETLIST)
 
 check-scan: final
 	$(PYTHON) scripts/scan_shift.py --database $(SCAN_DATABASE) --report $(SCAN_REPORT) \
-	  --work $(BUILD_DIR)/scan_shift --threads $(THREADS) | tee $(FLOW_DIR)/reports/scan_shift.txt
+	  --work $(FLOW_DIR)/scan_shift --threads $(THREADS) | tee $(FLOW_DIR)/reports/scan_shift.txt
 
 check-xstate: final
-	$(PYTHON) scripts/xcheck.py --netlist $(XSTATE_NETLIST) --work $(BUILD_DIR)/xcheck \
+	$(PYTHON) scripts/xcheck.py --netlist $(XSTATE_NETLIST) --work $(FLOW_DIR)/xcheck \
 	  | tee $(FLOW_DIR)/reports/xcheck.txt
 
 # Pixel update latency on the RTL, from a slot's issue to its bank write,
@@ -299,7 +299,7 @@ eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/eco_bench
 
 # The test command of the README.
-ci: model bench coverage mutants check-latency eco-bench flow-ci early
+ci: model bench coverage mutants check-latency eco-bench eco-fault-locked flow-ci early
 
 # ==============================================================================
 # Hand-off views
@@ -397,33 +397,53 @@ ECO_SETTINGS := FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json FLOORPLAN_DB=$(
                 SCAN_REPORT=$(ECO_FLOW)/reports/e2_route.rpt SIGNOFF_NAME=fanbeam_eco \
                 SIGNOFF_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib -o $(ECO_FLOW)/final.stamp
 
-# Release 1.0 as released, then the ECO, then the hand-off views of the
-# ECO's layout
-signoff: final eco-final
-	@failed="" ; opened="" ; \
+# Release 1.0 as released, and beside it the ECO's build, checks, sign-off
+# and hand-off views. The two branches share no file but 1.0's final
+# database, which both only read, and each writes its log and its open and
+# failed checks to a folder of its own; the logs are printed in turn at the
+# end.
+BRANCH_DIR := $(BUILD_DIR)/signoff_branches
+
+signoff: final
+	@rm -rf $(BRANCH_DIR) && mkdir -p $(BRANCH_DIR) ; \
 	own () { \
 	  for check in "$$@" ; do \
 	    if $(MAKE) --no-print-directory $$settings $$check ; then continue ; fi ; \
-	    if grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null ; then opened="$$opened $$label$$check" ; \
-	    else failed="$$failed $$label$$check" ; fi ; \
+	    if grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null ; then echo "$$label$$check" >> $$result.open ; \
+	    else echo "$$label$$check" >> $$result.failed ; fi ; \
 	  done ; \
 	} ; \
-	settings="" ; label="" ; own $(OWN_CHECKS) ; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed signoff" ; \
-	settings="$(ECO_SETTINGS)" ; label="eco:" ; own $(OWN_CHECKS) ; \
-	settings="" ; own check-eco-start ; \
-	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) || failed="$$failed eco:signoff" ; \
-	if $(MAKE) --no-print-directory $(ECO_SETTINGS) handoff ; then own $(HANDOFF_CHECKS) ; \
-	else failed="$$failed eco:handoff" ; fi ; \
-	echo "own checks open:$${opened:- none}" ; \
-	echo "failed:$${failed:- none}" ; \
+	release () { \
+	  result=$(BRANCH_DIR)/release ; settings="" ; label="" ; own $(OWN_CHECKS) ; \
+	  signoff run $(SIGNOFF_CONFIG) -j 5 $(SIGNOFF_FLAGS) || echo "signoff" >> $$result.failed ; \
+	} ; \
+	eco () { \
+	  result=$(BRANCH_DIR)/eco ; \
+	  if ! $(MAKE) --no-print-directory eco-final ; then echo "eco:build" >> $$result.failed ; return ; fi ; \
+	  settings="$(ECO_SETTINGS)" ; label="eco:" ; own $(OWN_CHECKS) ; \
+	  settings="" ; own check-eco-start eco-fault-locked ; \
+	  signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) || echo "eco:signoff" >> $$result.failed ; \
+	  settings="$(ECO_SETTINGS)" ; \
+	  if $(MAKE) --no-print-directory $(ECO_SETTINGS) handoff ; then own $(HANDOFF_CHECKS) ; \
+	  else echo "eco:handoff" >> $$result.failed ; fi ; \
+	} ; \
+	release > $(BRANCH_DIR)/release.log 2>&1 & \
+	eco > $(BRANCH_DIR)/eco.log 2>&1 & \
+	wait ; \
+	for branch in release eco ; do \
+	  echo "==== $$branch branch" ; cat $(BRANCH_DIR)/$$branch.log ; \
+	done ; \
+	opened=$$(cat $(BRANCH_DIR)/*.open 2>/dev/null | tr '\n' ' ') ; \
+	failed=$$(cat $(BRANCH_DIR)/*.failed 2>/dev/null | tr '\n' ' ') ; \
+	echo "own checks open: $${opened:-none}" ; \
+	echo "failed: $${failed:-none}" ; \
 	test -z "$$failed"
 
 # ==============================================================================
 # Release 1.1 ECO
 # ==============================================================================
 
-.PHONY: eco-src eco-synth eco-patch eco-route eco-final check-eco-start
+.PHONY: eco-src eco-synth eco-patch eco-route eco-final check-eco-start eco-fault-locked
 
 # The ECO starts from release 1.0's final database. Its RTL and bench are
 # patched copies, and its stages run in a folder of their own.
@@ -453,6 +473,25 @@ $(ECO_SRC)/src.stamp: $(ECO_PATCHES) FORCE
 	$(STAMP) $@ -i $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) -o $(ECO_SRC)/rtl/sequencer.sv -- bash -c ' \
 	  rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && cp -r rtl tb $(ECO_SRC)/ && \
 	  for patch in $(ECO_PATCHES) ; do patch -p1 -s --batch --no-backup-if-mismatch -F 0 -d $(ECO_SRC) < $$patch || exit 1 ; done'
+
+# The planted fault against the locked bench: a copy of the project whose ECO
+# source holds the patched RTL and the locked bench, unpatched. Sign-off's
+# faults check must find the fault uncaught there, so this target passes
+# only when that check fails with that message.
+ECO_LOCKED := $(abspath $(BUILD_DIR))/eco_locked
+
+eco-fault-locked:
+	rm -rf $(ECO_LOCKED) && mkdir -p $(ECO_LOCKED)/project/build/eco/src
+	rsync -a --exclude /build --exclude /.git ./ $(ECO_LOCKED)/project/
+	cp -r rtl tb $(ECO_LOCKED)/project/build/eco/src/
+	patch -p1 -s --batch --no-backup-if-mismatch -F 0 -d $(ECO_LOCKED)/project/build/eco/src < eco/rtl.patch
+	diff -r tb $(ECO_LOCKED)/project/build/eco/src/tb
+	cd $(ECO_LOCKED)/project && signoff run $(ECO_CONFIG) --only faults -j 4 --out $(ECO_LOCKED)/signoff \
+	  > $(ECO_LOCKED)/faults.log 2>&1 && echo "exit 0" >> $(ECO_LOCKED)/faults.log || echo "exit $$?" >> $(ECO_LOCKED)/faults.log
+	cat $(ECO_LOCKED)/faults.log
+	grep -q "^exit 1$$" $(ECO_LOCKED)/faults.log
+	grep -q "fail early_sample_dropped: no item of bench went from pass to fail" $(ECO_LOCKED)/faults.log
+	@echo "PASS the locked bench does not catch the planted fault"
 
 eco-synth: eco-src
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json synth

@@ -548,6 +548,63 @@ def apply(patch, scan_master):
     patch.unloaded = {inst.getName() for inst in block.getInsts() if unloaded(inst)}
     log.append(f"cells without loads at the start: {len(patch.unloaded)}")
 
+    # A register of both syntheses that release 1.0's flow removed as dead
+    # logic (its output reached nothing but itself) stays out, as long as
+    # nothing live reads it in the patched synthesis either: its changed
+    # input is left out of the patch. Anything else missing fails.
+    for module_name, keys in patch.changed.items():
+        old_module = patch.old[module_name]
+        new_module = patch.new[module_name]
+        path = db_path(patch.new_paths[module_name])
+        old_registers = {base_name(n) for n in old_module.cells if old_module.is_register(n)}
+        missing = {key[1] for key in keys if key[0] == "register" and key[1] in old_registers
+                   and (path, key[1]) not in patch.registers}
+        for name in sorted(missing):
+            cells = [n for n in new_module.cells if new_module.is_register(n) and base_name(n) == name]
+            todo = [(module_name, bit) for n in cells for pin, bits in new_module.cells[n]["connections"].items()
+                    if new_module.pin_direction(new_module.cells[n], pin) == "output" for bit in bits]
+            seen = set()
+            while todo:
+                where, bit = todo.pop()
+                if (where, bit) in seen:
+                    continue
+                seen.add((where, bit))
+                module = patch.new[where]
+                # up through an output port into the parent
+                for port, (direction, bits) in module.ports.items():
+                    if direction != "output" or bit not in bits:
+                        continue
+                    if where == TOP:
+                        raise PatchError(f"{module_name}: register {name} is not in the database "
+                                         f"but reaches the block's port {port}")
+                    parent_name, instance = patch.parent(patch.new_paths, where)
+                    parent = patch.new[parent_name]
+                    connection = parent.cells[instance]["connections"][port]
+                    todo.append((parent_name, connection[bits.index(bit)]))
+                for cell_name, pin, index in module.loads.get(bit, []):
+                    if module.is_register(cell_name):
+                        if where != module_name or base_name(cell_name) not in missing:
+                            raise PatchError(f"{module_name}: register {name} is not in the database "
+                                             f"but reaches register {base_name(cell_name)} of {where}")
+                        continue
+                    cell = module.cells[cell_name]
+                    if not module.is_leaf(cell_name):
+                        # down through an input port into the child
+                        child = patch.new.get(cell["type"])
+                        if child is None:
+                            raise PatchError(f"{module_name}: register {name} is not in the database "
+                                             f"but reaches {cell['type']} {cell_name}")
+                        todo.append((cell["type"], child.ports[pin][1][index]))
+                        continue
+                    for out_pin, bits in cell["connections"].items():
+                        if module.pin_direction(cell, out_pin) == "output":
+                            todo.extend((where, out_bit) for out_bit in bits)
+        if missing:
+            patch.changed[module_name] = [key for key in keys
+                                          if not (key[0] == "register" and key[1] in missing)]
+            log.append(f"{module_name}: registers removed by release 1.0's flow as dead logic, "
+                       f"left out: {' '.join(sorted(missing))}")
+
     # Added registers first, so that every cone can find its sources
     for module_name, keys in patch.changed.items():
         old_module = patch.old[module_name]

@@ -63,6 +63,59 @@ foreach name $added {
   }
 }
 
+# Centre of a cell's placed neighbours on its signal nets of at most the
+# given fanout
+proc centre {inst {fanout 16}} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $fanout} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || [$neighbour getPlacementStatus] in {NONE UNPLACED}} {
+        continue
+      }
+      lassign [$neighbour getLocation] nx ny
+      incr x $nx
+      incr y $ny
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+# Fillers take every free site, so they go until routing is done
+remove_fillers
+
+# Each patch cell starts at the centre of its placed neighbours, in passes
+# so that cells joined only to other patch cells follow them. A cell joined
+# only to nets of high fanout takes those nets too in the last passes.
+for {set pass 0} {$pass < 12} {incr pass} {
+  foreach inst $new_cells {
+    set target [centre $inst [expr {$pass < 8 ? 16 : 100000}]]
+    if {$target ne {}} {
+      $inst setLocation {*}$target
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+foreach inst $new_cells {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    fail "patch cell [$inst getName] has no placed neighbour"
+  }
+}
+
 # ==============================================================================
 # Clock leaves of the new flops
 # ==============================================================================
@@ -110,38 +163,14 @@ puts $rpt [format "%-28s %10d" "clk register pins" [llength $arrivals]]
 # Each new flop goes on the nearest leaf with room whose arrival lies within
 # 0.05 ns of the mean, so that the neighbours' balance against the released
 # insertion figures still holds.
-proc centre {inst {fanout 16}} {
-  set x 0
-  set y 0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net == "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $fanout} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour eq $inst || [$neighbour getPlacementStatus] in {NONE UNPLACED}} {
-        continue
-      }
-      lassign [$neighbour getLocation] nx ny
-      incr x $nx
-      incr y $ny
-      incr count
-    }
-  }
-  if {$count == 0} {
-    return {}
-  }
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
-}
 
 puts $rpt "\n[format "%-44s %-24s %6s %10s %10s" flop leaf sinks arrival distance]"
+# The new flops are placed with the patch's cells first, so that a flop
+# sits among all its loads: the linearizer's start register drives some 40,
+# and a leaf chosen from its input alone lay 400 um from them. The leaf and
+# the scan position are then taken nearest to that place.
 foreach flop $new_flops {
-  set target [centre $flop]
-  if {$target eq {}} {
-    fail "new flop [$flop getName] has no placed neighbour"
-  }
+  set target [$flop getLocation]
   set best ""
   set best_distance 0
   dict for {name times} $leaves {
@@ -230,7 +259,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 puts $rpt "\n== Scan insertion\n"
 foreach flop $new_flops {
   set shortest [tcl::mathfunc::min {*}$lengths]
-  set target [centre $flop]
+  set target [$flop getLocation]
   set best ""
   set best_distance 0
   foreach inst [$block getInsts] {
@@ -294,31 +323,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   incr total [llength $flops]
 }
 puts $rpt [format "%-8s %8d" total $total]
-
-# ==============================================================================
-# Placement
-# ==============================================================================
-
-# Fillers take every free site, so they go until routing is done
-remove_fillers
-
-# Each patch cell starts at the centre of its placed neighbours, in passes
-# so that cells joined only to other patch cells follow them. A cell joined
-# only to nets of high fanout takes those nets too in the last passes.
-for {set pass 0} {$pass < 12} {incr pass} {
-  foreach inst $new_cells {
-    set target [centre $inst [expr {$pass < 8 ? 16 : 100000}]]
-    if {$target ne {}} {
-      $inst setLocation {*}$target
-      $inst setPlacementStatus PLACED
-    }
-  }
-}
-foreach inst $new_cells {
-  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
-    fail "patch cell [$inst getName] has no placed neighbour"
-  }
-}
 
 # Only the patch cells move in legalization
 set locked {}

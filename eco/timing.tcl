@@ -200,6 +200,15 @@ puts "tie cells added for split tie nets: $split_ties"
 # 0.008 ns at an input register of the patch through two rounds.
 repair_timing -hold -hold_margin 0.03
 
+# Setup is first repaired by sizing alone on the extracted parasitics: a
+# resized cell keeps its nets' extracted wires, so the repair sees the
+# detours of the patch's routes (run 14: a 4-pin net of 89 um span routed
+# over 580 um around the channel between the control registers' SRAM and
+# the one below it). On run 14's first round this took -3.721 ns to -2.108
+# ns with 29 cells upsized.
+repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -skip_buffer_removal
+puts "after sizing on extracted parasitics\n[join [timing_rows] "\n"]"
+
 # Nets that repair_design changes are estimated from placement, the rest
 # keep their extracted parasitics. Estimates from the incremental global
 # route stopped on a net whose pins had left its guides (RSZ-0074), and
@@ -216,22 +225,52 @@ dict for {name net} $electrical_nets {
   rsz::repair_net_cmd $net $max_length 50 50
 }
 puts "after repair_design\n[join [timing_rows] "\n"]"
+# The patch's nets are routed in a core whose tracks release 1.0 already
+# uses, so they detour and couple more than the placement estimate assumes.
+# On run 13's final layout the extracted wire capacitance of the 252
+# linearizer patch nets summed to 1.70 times their placement estimate (up
+# to 6 times on single nets), and the repair rounds, which estimate every
+# net that they change, read +0.054 ns where extraction then read -2.093
+# ns. The signal wire estimate is scaled by that ratio for the setup repair.
+# repair_design keeps the platform's figures, since with the scaled ones it
+# estimated a released net over its capacitance limit and stopped on its
+# held loads (RSZ-3006).
+set eco_wire_scale 1.70
+set fh [open $platform_dir/setRC.tcl]
+if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} [read $fh] -> wire_r wire_c]} {
+  fail "no signal wire RC in the platform's setRC.tcl"
+}
+close $fh
+set_wire_rc -signal -resistance [expr {$wire_r * $eco_wire_scale}] \
+  -capacitance [expr {$wire_c * $eco_wire_scale}]
+
 # Buffer removal is skipped, since its slew estimate crashed on extracted
 # parasitics (rsz::Resizer::stitchTrees).
-repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
+# The second round only sizes: its buffering would build trees from the
+# global routes, which stopped on a net of round 1's buffers whose route no
+# longer reached its pins (RSZ-0074).
+if {$output eq "e3_timing1"} {
+  repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
+} else {
+  repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_buffering
+}
 foreach inst $held {
   $inst setDoNotTouch 0
 }
 
-# The released cells keep their places in legalization, resized or not, and
-# only the patch's own cells and the new buffers move
+# The released cells keep their places in legalization. A released cell
+# that drives or loads a patch net may be resized (run 14: the west input
+# buffers of the projection tags, upsized to drive the patch's compare); it
+# no longer fits its site, so it is legalized with the patch's cells and the
+# new buffers, and the frozen table lists it as moved.
 set locked {}
-set resized_start 0
+set resized_start {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_cells $name]} {
     if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
-      incr resized_start
+      lappend resized_start $name
+      continue
     }
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -311,7 +350,13 @@ write_stage $output
 set rpt [open $report w]
 puts $rpt "== ECO round on $input\n"
 puts $rpt [format "%-28s %8d" "new, moved or resized cells" $changed_cells]
-puts $rpt [format "%-28s %8d" "released cells resized" $resized_start]
+puts $rpt [format "%-28s %8d" "released cells resized" [llength $resized_start]]
+foreach name $resized_start {
+  lassign [dict get $cells $name] master location
+  set inst [$block findInst $name]
+  puts $rpt [format "  %-40s %s -> %s, %s" $name $master [[$inst getMaster] getName] \
+    [expr {$location eq [$inst getLocation] ? "in place" : "moved"}]]
+}
 puts $rpt [format "%-28s %8d" "nets routed again" [dict size $changed_nets]]
 puts $rpt [format "%-28s %8d" "of them with split parasitics" [dict size $split_nets]]
 puts $rpt [format "%-28s %8d" "router violations" $violations]

@@ -313,44 +313,56 @@ except = [
     # Gates and buffers of the linearizer's tag check and request registers
     # that the patched cones replace; the netlist patch's report lists them
     # under "Removed cells"
-    "u_linearizer._16848_", "u_linearizer._16849_", "u_linearizer._16850_", "u_linearizer._16851_", "u_linearizer._16853_", "u_linearizer._16855_",
-    "u_linearizer._16856_", "u_linearizer._16857_", "u_linearizer._16858_", "u_linearizer._16859_", "u_linearizer._16860_", "u_linearizer._16861_",
-    "u_linearizer._16862_", "u_linearizer._16864_", "u_linearizer._16865_", "u_linearizer._16866_", "u_linearizer._16867_", "u_linearizer._16868_",
-    "u_linearizer._16869_", "u_linearizer._16870_", "u_linearizer._16871_", "u_linearizer._16872_", "u_linearizer._16873_", "u_linearizer._16874_",
-    "u_linearizer._16876_", "u_linearizer._16877_", "u_linearizer._16878_", "u_linearizer._16880_", "u_linearizer._16881_", "u_linearizer._16882_",
-    "u_linearizer._16883_", "u_linearizer._16884_", "u_linearizer._16885_", "u_linearizer._16886_", "u_linearizer._16887_", "u_linearizer._16888_",
-    "u_linearizer._16889_", "u_linearizer._16891_", "u_linearizer._16893_", "u_linearizer._16895_", "u_linearizer._16896_", "u_linearizer._16898_",
-    "u_linearizer._16899_", "u_linearizer._16900_", "u_linearizer._16901_", "u_linearizer._16903_", "u_linearizer._16904_", "u_linearizer._16905_",
-    "u_linearizer._16906_", "u_linearizer._16908_", "u_linearizer._16909_", "u_linearizer._16912_", "u_linearizer._16913_", "u_linearizer._16914_",
-    "u_linearizer._16915_", "u_linearizer._16916_", "u_linearizer._16917_", "u_linearizer._16918_", "u_linearizer._16919_", "u_linearizer._16921_",
-    "u_linearizer._16922_", "u_linearizer._16924_", "u_linearizer._17007_", "u_linearizer._17008_", "u_linearizer._17009_", "u_linearizer._17010_",
-    "u_linearizer._17011_", "u_linearizer._17012_", "u_linearizer._17014_", "u_linearizer._17015_", "u_linearizer._17016_", "u_linearizer._17017_",
-    "u_linearizer._17018_", "u_linearizer._17019_", "u_linearizer._17020_", "u_linearizer._17022_", "u_linearizer._17023_", "u_linearizer._17024_",
-    "u_linearizer._17025_", "u_linearizer._17026_", "u_linearizer._17027_", "u_linearizer._17028_", "u_linearizer._17030_", "u_linearizer._17031_",
-    "u_linearizer._17032_", "u_linearizer._17033_", "u_linearizer._17034_", "u_linearizer._17035_", "u_linearizer._17036_", "u_linearizer._17037_",
-    "u_linearizer._17038_", "u_linearizer._17039_", "u_linearizer._17040_", "u_linearizer._17041_", "u_linearizer._17042_", "u_linearizer._17043_",
-    "u_linearizer._17044_", "u_linearizer._17045_", "u_linearizer._17046_", "u_linearizer._17047_", "u_linearizer._17048_", "u_linearizer._17049_",
-    "u_linearizer._17050_", "u_linearizer._17051_", "u_linearizer._17052_", "u_linearizer._17053_", "u_linearizer._17054_", "u_linearizer._17056_",
-    "u_linearizer._17057_", "u_linearizer._17058_", "u_linearizer._17059_", "u_linearizer._17060_", "u_linearizer._17061_", "u_linearizer._17062_",
-    "u_linearizer._17063_", "u_linearizer._17064_", "u_linearizer._17065_", "u_linearizer._17068_", "u_linearizer._17069_", "u_linearizer._17070_",
-    "u_linearizer._17071_", "u_linearizer._17072_", "u_linearizer._17073_", "u_linearizer._17074_", "u_linearizer._17075_", "u_linearizer._17076_",
-    "u_linearizer._17077_", "u_linearizer._17078_", "u_linearizer._17079_", "u_linearizer._17080_", "u_linearizer._17081_", "u_linearizer._17082_",
-    "u_linearizer._17083_", "u_linearizer._17084_", "u_linearizer._17085_", "u_linearizer._17086_", "u_linearizer._17087_", "u_linearizer._17088_",
-    "u_linearizer._17089_", "u_linearizer._17090_", "u_linearizer._17091_", "u_linearizer._17092_", "u_linearizer._17093_", "u_linearizer._17094_",
-    "u_linearizer._17095_", "u_linearizer._17096_", "u_linearizer._17097_", "u_linearizer._17098_", "u_linearizer._17099_", "u_linearizer._17100_",
-    "u_linearizer._17101_", "u_linearizer._17604_", "u_linearizer._17605_", "u_linearizer._17606_", "u_linearizer._17607_", "u_linearizer._17608_",
+    "u_linearizer._16846_", "u_linearizer._16847_", "u_linearizer._16848_", "u_linearizer._16849_", "u_linearizer._16850_", "u_linearizer._16851_",
+    "u_linearizer._16852_", "u_linearizer._16853_", "u_linearizer._16854_", "u_linearizer._16855_", "u_linearizer._16856_", "u_linearizer._16857_",
+    "u_linearizer._16858_", "u_linearizer._16859_", "u_linearizer._16860_", "u_linearizer._16861_", "u_linearizer._16862_", "u_linearizer._16863_",
+    "u_linearizer._16864_", "u_linearizer._16865_", "u_linearizer._16866_", "u_linearizer._16867_", "u_linearizer._16868_", "u_linearizer._16869_",
+    "u_linearizer._16870_", "u_linearizer._16871_", "u_linearizer._16872_", "u_linearizer._16873_", "u_linearizer._16874_", "u_linearizer._16875_",
+    "u_linearizer._16876_", "u_linearizer._16877_", "u_linearizer._16878_", "u_linearizer._16879_", "u_linearizer._16880_", "u_linearizer._16881_",
+    "u_linearizer._16882_", "u_linearizer._16883_", "u_linearizer._16884_", "u_linearizer._16885_", "u_linearizer._16886_", "u_linearizer._16887_",
+    "u_linearizer._16888_", "u_linearizer._16889_", "u_linearizer._16891_", "u_linearizer._16893_", "u_linearizer._16895_", "u_linearizer._16896_",
+    "u_linearizer._16898_", "u_linearizer._16899_", "u_linearizer._16900_", "u_linearizer._16901_", "u_linearizer._16903_", "u_linearizer._16904_",
+    "u_linearizer._16905_", "u_linearizer._16906_", "u_linearizer._16908_", "u_linearizer._16909_", "u_linearizer._16912_", "u_linearizer._16913_",
+    "u_linearizer._16914_", "u_linearizer._16915_", "u_linearizer._16916_", "u_linearizer._16917_", "u_linearizer._16918_", "u_linearizer._16919_",
+    "u_linearizer._16921_", "u_linearizer._16922_", "u_linearizer._16924_", "u_linearizer._16991_", "u_linearizer._16992_", "u_linearizer._16994_",
+    "u_linearizer._16995_", "u_linearizer._16996_", "u_linearizer._16997_", "u_linearizer._16998_", "u_linearizer._16999_", "u_linearizer._17000_",
+    "u_linearizer._17001_", "u_linearizer._17002_", "u_linearizer._17003_", "u_linearizer._17004_", "u_linearizer._17005_", "u_linearizer._17006_",
+    "u_linearizer._17007_", "u_linearizer._17008_", "u_linearizer._17009_", "u_linearizer._17010_", "u_linearizer._17011_", "u_linearizer._17012_",
+    "u_linearizer._17014_", "u_linearizer._17015_", "u_linearizer._17016_", "u_linearizer._17017_", "u_linearizer._17018_", "u_linearizer._17019_",
+    "u_linearizer._17020_", "u_linearizer._17022_", "u_linearizer._17023_", "u_linearizer._17024_", "u_linearizer._17025_", "u_linearizer._17026_",
+    "u_linearizer._17027_", "u_linearizer._17028_", "u_linearizer._17030_", "u_linearizer._17031_", "u_linearizer._17032_", "u_linearizer._17033_",
+    "u_linearizer._17034_", "u_linearizer._17035_", "u_linearizer._17036_", "u_linearizer._17037_", "u_linearizer._17038_", "u_linearizer._17039_",
+    "u_linearizer._17040_", "u_linearizer._17041_", "u_linearizer._17042_", "u_linearizer._17043_", "u_linearizer._17044_", "u_linearizer._17045_",
+    "u_linearizer._17046_", "u_linearizer._17047_", "u_linearizer._17048_", "u_linearizer._17049_", "u_linearizer._17050_", "u_linearizer._17051_",
+    "u_linearizer._17052_", "u_linearizer._17053_", "u_linearizer._17054_", "u_linearizer._17056_", "u_linearizer._17057_", "u_linearizer._17058_",
+    "u_linearizer._17059_", "u_linearizer._17060_", "u_linearizer._17061_", "u_linearizer._17062_", "u_linearizer._17063_", "u_linearizer._17064_",
+    "u_linearizer._17065_", "u_linearizer._17068_", "u_linearizer._17069_", "u_linearizer._17070_", "u_linearizer._17071_", "u_linearizer._17072_",
+    "u_linearizer._17073_", "u_linearizer._17074_", "u_linearizer._17075_", "u_linearizer._17076_", "u_linearizer._17077_", "u_linearizer._17078_",
+    "u_linearizer._17079_", "u_linearizer._17080_", "u_linearizer._17081_", "u_linearizer._17082_", "u_linearizer._17083_", "u_linearizer._17084_",
+    "u_linearizer._17085_", "u_linearizer._17086_", "u_linearizer._17087_", "u_linearizer._17088_", "u_linearizer._17089_", "u_linearizer._17090_",
+    "u_linearizer._17091_", "u_linearizer._17092_", "u_linearizer._17093_", "u_linearizer._17094_", "u_linearizer._17095_", "u_linearizer._17096_",
+    "u_linearizer._17097_", "u_linearizer._17098_", "u_linearizer._17099_", "u_linearizer._17100_", "u_linearizer._17101_", "u_linearizer._17602_",
+    "u_linearizer._17603_", "u_linearizer._17604_", "u_linearizer._17605_", "u_linearizer._17606_", "u_linearizer._17607_", "u_linearizer._17608_",
     "u_linearizer._17609_", "u_linearizer._17610_", "u_linearizer._17611_", "u_linearizer._17612_", "u_linearizer._17613_", "u_linearizer._17614_",
     "u_linearizer._17615_", "u_linearizer._17616_", "u_linearizer._17617_", "u_linearizer.place19029", "u_linearizer.place19180", "u_linearizer.place19897",
-    "u_linearizer.place20123",
+    "u_linearizer.place20123", "u_linearizer.place20124", "u_linearizer.place20125", "u_linearizer.place20126",
     # Gates of the sequencer's request flop and start outputs that the
     # patched cones replace
     "u_sequencer._10956_", "u_sequencer._10957_", "u_sequencer._12978_", "u_sequencer._12979_",
     # The request flop, whose place the patch's request_pending takes; it
     # leaves its clk leaf and its scan chain
     "u_sequencer.win_valid$_DFFE_PN0P_",
-    # The registered handshake and the new request flop, each on a clk leaf
-    # of fewer than eight sinks near the domain's mean arrival
-    "u_sequencer.fill_start$_DFF_PN0_", "u_sequencer.request_pending$_DFFE_PN0P_",
+    # Input buffers of the projection tags and samples on the west edge,
+    # which the first timing round upsized to drive the patch's tag check
+    # through the routes that the patch's nets take around the channel below
+    # the control registers' SRAM; each no longer fits its site and was
+    # legalized off its site (run 14)
+    "input24755", "input24760", "input24780", "input24781", "input24782", "input24785",
+    "input24786", "input24787", "input24788", "input24789",
+    # The registered handshake of the fill, the linearizer's start register
+    # and the new request flop, each on a clk leaf of fewer than eight sinks
+    # near the domain's mean arrival
+    "u_sequencer.fill_start$_DFF_PN0_", "u_linearizer.start_q$_DFF_PN0_", "u_sequencer.request_pending$_DFFE_PN0P_",
 ]
 reason = "the patched cones replace cells of the sequencer and the linearizer, and the new flops join clk leaves"
 
