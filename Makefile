@@ -393,7 +393,7 @@ ECO_CONFIG := signoff/fanbeam_eco.toml
 
 # Settings that point the checks and the views at the ECO's layout, whose
 # sign-off reads the kit's standard-cell views
-ECO_SETTINGS := FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb \
+ECO_SETTINGS  = FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb \
                 SCAN_REPORT=$(ECO_FLOW)/reports/e2_route.rpt SIGNOFF_NAME=fanbeam_eco \
                 SIGNOFF_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib -o $(ECO_FLOW)/final.stamp
 
@@ -403,6 +403,7 @@ ECO_SETTINGS := FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json FLOORPLAN_DB=$(
 # failed checks to a folder of its own; the logs are printed in turn at the
 # end.
 BRANCH_DIR := $(BUILD_DIR)/signoff_branches
+ECO_START_CHECKS := check-eco-start eco-fault-locked
 
 signoff: final
 	@rm -rf $(BRANCH_DIR) && mkdir -p $(BRANCH_DIR) ; \
@@ -421,7 +422,7 @@ signoff: final
 	  result=$(BRANCH_DIR)/eco ; \
 	  if ! $(MAKE) --no-print-directory eco-final ; then echo "eco:build" >> $$result.failed ; return ; fi ; \
 	  settings="$(ECO_SETTINGS)" ; label="eco:" ; own $(OWN_CHECKS) ; \
-	  settings="" ; own check-eco-start eco-fault-locked ; \
+	  settings="" ; own $(ECO_START_CHECKS) ; \
 	  signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) || echo "eco:signoff" >> $$result.failed ; \
 	  settings="$(ECO_SETTINGS)" ; \
 	  if $(MAKE) --no-print-directory $(ECO_SETTINGS) handoff ; then own $(HANDOFF_CHECKS) ; \

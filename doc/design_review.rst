@@ -71,8 +71,8 @@ reviewed against the requirements, the plan and the released project by
 working cases through the RTL, the bench, the flow scripts and the sign-off
 command's rules. The following table gives each finding, the fix and what
 covers it. The status column gives the state on the working build of the
-ECO (run 13), whose sign-off still misses setup; the release run of 1.1 is
-still to be made.
+ECO (run 14), whose sign-off was recorded with ``--record``; the release
+run of 1.1 is still to be made.
 
 =====  ==========================================  ========  ==================================================  ==============================================  ========
 ID     Failing case                                Severity  Fix                                                 Covered by                                      Status
@@ -83,13 +83,14 @@ RE-1   The early-answer test cannot be a           serious   The bench patch mak
                                                              ``[[fault]]`` whose ``fails`` is the bench
 RE-2   A ``[frozen]`` except list naming added     serious   ``except`` lists only what the check prints, each   The ECO's ``frozen`` check                      passes
        cells and fill matches no change                      with its reason
-RE-3   A new flop on the nearest clock leaf        serious   The flop goes on the nearest leaf with fewer than   Sign-off ``electrical`` (fanout) and            passes
-       breaks the fanout limit, and a tied spare             eight sinks within 0.05 ns of the mean arrival;     ``check-scan`` on the ECO's layout
-       flop fails the scan check                             no spare flop (specification, 10.3)
+RE-3   A new flop on the nearest clock leaf        serious   The flop goes on the nearest ungated leaf with      Sign-off ``electrical`` (fanout), ``equiv``     passes
+       breaks the fanout limit, and a tied spare             fewer than eight sinks within 0.05 ns of the mean   and ``gatesim``, and ``check-scan`` on the
+       flop fails the scan check                             arrival; no spare flop (specification, 10.3)        ECO's layout (run 14)
 RE-4   A registered handshake drops a first        serious   The linearizer checks a sample in the cycle after   ``tags`` of the patched bench; the planted      passes
        sample in the next cycle and the view                 the handshake against the request's own fields      fault fails it and passes the locked bench
-       hangs                                                 (specification, 4.4)
-RE-5   The release run's record check needs the    serious   The record is renewed with ``--record`` on the      Release run of 1.1                              pending
-       ECO's rows, and two full runs do not fit              working build and committed before one release
-       one session                                           run from an empty build folder
+       hangs                                                 (specification, 4.4)                                (``make eco-fault-locked``)
+RE-5   The release run's record check needs the    serious   The record is renewed with ``--record`` on the      The ECO's rows in runs/signoff.csv (run 14);    pending
+       ECO's rows, and two full runs do not fit              working build and committed before one release      the release run of 1.1
+       one session                                           run from an empty build folder; ``make signoff``
+                                                             runs 1.0 and the ECO side by side
 =====  ==========================================  ========  ==================================================  ==============================================  ========

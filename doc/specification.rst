@@ -272,8 +272,11 @@ start, in the cycle in which the fitter grants line 0.
 From release 1.1 the window handshake is registered. ``win_valid`` is the
 request flop gated by the registered handshake, so it falls in the cycle
 after the handshake as before, and ``win_ready`` meets only the handshake
-gate before a flop. The window fill and the linearizer's request start in
-the cycle after the handshake (section 10).
+gate before a flop. The sequencer registers the handshake for the window
+fill and the filter, and hands the handshake itself to the linearizer as
+``req_start``, as in release 1.0; the linearizer registers it next to its
+request registers (section 4.4). Both start in the cycle after the
+handshake (section 10).
 
 4.3 Backprojection lanes and banks
 ----------------------------------
@@ -315,7 +318,12 @@ that cycle the tags are checked against the request as the sequencer holds
 it (view, first channel and count), and the request registers are loaded
 with the outcome, so such a sample is accepted as in release 1.0. Both tag
 checks and both next values (channel and count) are formed side by side, so
-that the registered start only selects among them. The filter keeps a 31-sample shift
+that the registered start only selects among them. The start register is
+the linearizer's own, loaded from ``req_start`` (the handshake), so that its
+40-odd loads lie next to it. Each candidate is a
+kept net and each select an and-or term, since the synthesis otherwise
+shares one comparator and one incrementer behind the select, which placed
+the start ahead of the compare and the carry chain (section 10.2). The filter keeps a 31-sample shift
 register, makes one output every two cycles with eight multipliers, and
 writes each word once its slope is known.
 
@@ -690,15 +698,50 @@ The released cells that no longer drive anything are removed. The
 equivalence check of sign-off then proves the whole layout against the new
 synthesis.
 
-A new flop joins the clk leaf of fewer than eight sinks whose arrival lies
-within 0.05 ns of the domain's mean and which is nearest to it, and the
-shortest scan chain after its nearest flop there, so the chains stay
-balanced to one flop. The patch cells are legalized with every released
-cell locked, the spare groups go on the sites that remain free, and the
-touched nets are routed again incrementally. Two timing rounds follow on
-extracted parasitics. They repair slew, capacitance, fanout, setup and
-hold (0.03 ns margin) with every released cell held, so repair adds
-buffers and resizes only the patch's own cells.
+Each patch cell, the new flops included, is first placed at the centre of
+its placed neighbours, in passes. A new flop then joins the clk leaf of
+fewer than eight sinks, with no clock gate between it and the clock pin,
+whose arrival lies within 0.05 ns of the domain's mean and which is
+nearest to the flop's place, and the shortest scan chain
+after its nearest flop there, so the chains stay balanced to one flop. The
+patch cells are legalized with every released cell locked, the spare groups
+go on the sites that remain free, and the touched nets are routed again
+incrementally. Two timing rounds follow on extracted parasitics. They
+repair slew, capacitance, fanout, setup and hold (0.03 ns margin) with
+every released cell held except those on the patch's nets, which repair
+may resize (buffering before a held load is refused). A resized released
+cell no longer fits its site and is legalized with the patch's cells; the
+frozen table lists it as moved.
+
+The patch's nets are routed among release 1.0's wires. The tag check's
+registers sit in the channel between the control registers' SRAM and the
+cells below it, whose sites and tracks release 1.0 fills, so the patch's
+cells land up to 270 um east of them and their nets detour: on run 14's
+first round a 4-pin net of 89 um span was routed over 580 um, mostly on
+Metal4 and Metal5. A repair that estimates each net it changes from
+placement cannot see this. On run 13's final layout the patch nets'
+extracted wire capacitance was 1.70 times the estimate in sum and up to 6
+times on single nets, and the rounds saw +0.054 ns where extraction read
+-2.093 ns. Each round therefore first sizes cells on the extracted
+parasitics, which a resized cell keeps, and only then repairs the rest on
+placement estimates with the signal wire scaled by 1.70. The second round
+only sizes, since its buffering would build trees from global routes that
+no longer reach the pins of the first round's buffers (RSZ-0074). Run 14's
+rounds took the slow corner from -3.556 ns to +0.050 ns in the flow's
+timing.
+
+Run 13's worst path also passed 13 gates of the tag check and increment
+after the registered start, because the synthesis had merged the two
+checks and the two increments into one of each behind a select, and the
+start register sat with the sequencer, 400 um and six buffers from its
+loads. The patch now keeps each candidate as a net of its own, selects with
+and-or terms, and lets the linearizer register the start itself (section
+4.4), so that in its synthesis the start reaches the deepest register
+through a select, the accept term and the register's input mux. A register
+that release 1.0's flow removed as dead logic (the linearizer's output
+channel count ``lin_channel``, which only an assertion of the filter reads)
+stays out of the patch, after the
+patch stage has traced that nothing live reads it in the patched netlist.
 
 10.3 Spare cells
 ----------------

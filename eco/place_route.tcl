@@ -136,6 +136,38 @@ proc clock_arrival {pin_name} {
   return $arrival
 }
 
+# A leaf behind a clock gate (a cell with a clock pin on the way to the
+# root) ticks only while its gate is open. Run 14's first sign-off found the
+# handshake register on such a leaf: its next state differed from the
+# synthesis in equiv and rtl, and every gate-level run repeated a window
+# request.
+proc gated_leaf {net} {
+  for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver == "NULL"} {
+      return 1
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] != "NULL" || [$inst findITerm GATE] != "NULL"} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input == "NULL"} {
+      return 1
+    }
+    set net [$input getNet]
+  }
+  return 1
+}
+
 # Leaves of clk: nets that drive only register clock pins. The fanout limit
 # of 8 binds clock nets too, so a leaf with room has fewer than eight.
 set arrivals {}
@@ -178,7 +210,7 @@ foreach flop $new_flops {
     set sinks [llength [$net getITerms]]
     incr sinks -1
     set arrival [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {$sinks >= 8 || abs($arrival - $mean) > 0.05} {
+    if {$sinks >= 8 || abs($arrival - $mean) > 0.05 || [gated_leaf $net]} {
       continue
     }
     foreach iterm [$net getITerms] {

@@ -28,6 +28,8 @@ Run    Commit     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 11     609fc6b    release, PASS     +0.099    0.000     +0.041     0         0      1,401,635   run11_release.rst
 12     c3190cc    1.0, kit's views  -1.002    -15.33    +0.030     n/a       n/a    1,401,635   run12_eco_start.rst
 13     db8a42c    ECO, sign-off     -2.092    -21.2     +0.030     0         n/a    1,415,100   run13_eco_working.rst
+14     RECORD     ECO, sign-off,    +0.050    0.000     +0.030     0         0      1,415,845   run14_eco_record.rst
+                  PASS, recorded
 =====  =========  ================  ========  ========  =========  ========  =====  ==========  ====================================
 
 Runs 1 and 3 ran on RTL that was not committed on its own. Run 1 had neither
@@ -49,7 +51,9 @@ hand-off views as well and applied the release bars. Run 12 timed run 11's
 database with the ECO's configuration (the kit's cell views, and 4.3 ns of
 input delay at ``win_ready``, 1.0 ns beyond the acquisition buffer's budget).
 Run 13 gives the sign-off figures of the ECO's final build on the working
-build folder, without DRC.
+build folder, without DRC. Run 14 gives the reworked ECO's sign-off on the
+working build folder, whose figures runs/signoff.csv holds under
+fanbeam_eco; it is not a release run.
 Run 6's
 sign-off TNS was not kept when its build folder was lost; the flow's own
 nominal extraction read -527.967 ns there.

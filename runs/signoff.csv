@@ -13,3 +13,17 @@ fanbeam,setup_slack_ns,0.098942
 fanbeam,synth_cells,85877
 fanbeam,timed_endpoints,43228
 fanbeam,wire_length_um,4.75268e+06
+fanbeam_eco,bench_cycles_per_view,1024
+fanbeam_eco,cell_area_um2,1.41585e+06
+fanbeam_eco,core_area_um2,3.9496e+06
+fanbeam_eco,die_area_um2,4.07405e+06
+fanbeam_eco,excepted_endpoints,4737
+fanbeam_eco,exceptions,12
+fanbeam_eco,hold_slack_ns,0.030493
+fanbeam_eco,max_delays_ns,8
+fanbeam_eco,period_ns,8.333
+fanbeam_eco,power_mw,75.2737
+fanbeam_eco,setup_slack_ns,0.050402
+fanbeam_eco,synth_cells,86089
+fanbeam_eco,timed_endpoints,43240
+fanbeam_eco,wire_length_um,4.78799e+06

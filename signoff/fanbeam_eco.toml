@@ -353,12 +353,13 @@ except = [
     # leaves its clk leaf and its scan chain
     "u_sequencer.win_valid$_DFFE_PN0P_",
     # Input buffers of the projection tags and samples on the west edge,
-    # which the first timing round upsized to drive the patch's tag check
-    # through the routes that the patch's nets take around the channel below
-    # the control registers' SRAM; each no longer fits its site and was
-    # legalized off its site (run 14)
-    "input24755", "input24760", "input24780", "input24781", "input24782", "input24785",
-    "input24786", "input24787", "input24788", "input24789",
+    # which the timing rounds upsized to drive the patch's tag check through
+    # the routes that the patch's nets take around the channel below the
+    # control registers' SRAM; each no longer fits its site and was legalized
+    # off it (run 14)
+    "input24756", "input24757", "input24760", "input24761", "input24762", "input24780",
+    "input24781", "input24782", "input24784", "input24785", "input24786", "input24787",
+    "input24788", "input24789",
     # The registered handshake of the fill, the linearizer's start register
     # and the new request flop, each on a clk leaf of fewer than eight sinks
     # near the domain's mean arrival
