@@ -434,8 +434,8 @@ signoff: final
 	for branch in release eco ; do \
 	  echo "==== $$branch branch" ; cat $(BRANCH_DIR)/$$branch.log ; \
 	done ; \
-	opened=$$(cat $(BRANCH_DIR)/*.open 2>/dev/null | tr '\n' ' ') ; \
-	failed=$$(cat $(BRANCH_DIR)/*.failed 2>/dev/null | tr '\n' ' ') ; \
+	opened=$$(cat $(BRANCH_DIR)/*.open 2>/dev/null | tr '\n' ' ' || true) ; \
+	failed=$$(cat $(BRANCH_DIR)/*.failed 2>/dev/null | tr '\n' ' ' || true) ; \
 	echo "own checks open: $${opened:-none}" ; \
 	echo "failed: $${failed:-none}" ; \
 	test -z "$$failed"

@@ -84,10 +84,12 @@ it reaches, without clock latency, and has no hold check. The clock
 uncertainty is 0.25 ns (``clk``) and 0.40 ns (``hclk``) for setup and
 0.05 ns for hold, and the derates are 5% early and late on cells and nets.
 
-The budgets are firm. ``win_ready`` reaches the ramp filter's counters and
-the window fill through logic without a register, and leaves only 0.10 ns
-at the slow corner, so the acquisition buffer must drive it within its
-3.3 ns.
+The budgets are firm. In release 1.0, ``win_ready`` reaches the ramp
+filter's counters and the window fill through logic without a register, and
+leaves only 0.10 ns at the slow corner (-0.0015 ns with the kit's current
+cell views), so the acquisition buffer must drive it within its 3.3 ns. From
+release 1.1 ``win_ready`` meets only the handshake gate before a register
+and keeps 2.70 ns beyond its 3.3 ns budget at the slow corner (run 14).
 
 Paths between ``clk`` and ``hclk`` are bounded by 8.0 ns without clock
 latency and have no hold check. Only the register bridge crosses, through
@@ -256,3 +258,51 @@ block's own runs can settle.
    balanced.
 3. The port budgets of section 3, with the acquisition buffer's rules of
    section 7.
+
+10. Changes from 1.0
+====================
+
+Release 1.1 is an ECO on release 1.0's layout (specification, section 10):
+the window handshake is registered, the block is timed on the kit's current
+cell views at every corner, and spare-cell groups fill free sites. The
+following table gives what the chip must read again and what stays, with
+the differences measured between 1.0's views and 1.1's by
+``scripts/compare_views.py`` (run 14, on 1.0's views as ``make handoff`` wrote them from run 11's layout, and on 1.1's from the ECO's layout of run 14; the release run of 1.1 will give them again).
+
+=============================  ==============  ==========================================================
+View or figure                 Chip            Measured change from 1.0
+=============================  ==============  ==========================================================
+Outline                        stays           none: 2,472.00 x 1,648.08 um
+Signal pins                    stays           none: 251 pins with the same direction, layer and shape,
+                                               and the same order on their edges
+Supply straps, obstructions    stay            none: 33 ``VDD`` and 32 ``VSS`` straps, one obstruction
+                                               a layer from Metal1 to TopMetal1
+Clock insertion                stays           mean over all sinks within 0.001 ns at every corner
+                                               (largest -0.0007 ns, ``clk`` at the typical corner);
+                                               ``clk`` sinks 9,244 to 9,246
+Abstract (LEF)                 read again      antenna figures added on every signal pin (section 2);
+                                               nothing else
+Netlist                        read again      233,698 to 234,369 instances (+671): the patch's
+                                               cells, repair buffers and 285 spare groups, less
+                                               the fill cells that they replace
+SPEF, three corners            read again      new extraction of the whole block
+Timing models                  read again      ``win_ready`` setup -2.70 ns (slow), -1.62 ns
+                                               (typical), -1.03 ns (fast); ``win_valid``
+                                               clock-to-output +2.50, +1.41 and +0.79 ns in the
+                                               maximum models, still within its 3.3 ns budget;
+                                               hold at ``proj_view[3]`` -0.59 ns (slow); clock tree
+                                               arcs within 0.008 ns; ``rst_n`` setup arc removed
+                                               (section 8); pin capacitance of the ``proj_*`` inputs
+                                               up to 11 fF more, since the input buffers of
+                                               ``proj_channel`` and ``proj_view`` were upsized
+GDS                            read again      patch cells and spare groups on free sites; every
+                                               other cell of 1.0 in place but 14 input buffers of
+                                               ``proj_channel`` and ``proj_view``, upsized and moved
+                                               by up to 25 um
+=============================  ==============  ==========================================================
+
+``win_valid`` is now the request register gated by the registered
+handshake (specification, section 4.2), one gate after two registers, so
+it leaves the block later in the cycle than in 1.0, where it came straight
+from a register. It keeps its place in the cycle: it still falls in the
+cycle after the handshake.

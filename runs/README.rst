@@ -28,7 +28,7 @@ Run    Commit     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 11     609fc6b    release, PASS     +0.099    0.000     +0.041     0         0      1,401,635   run11_release.rst
 12     c3190cc    1.0, kit's views  -1.002    -15.33    +0.030     n/a       n/a    1,401,635   run12_eco_start.rst
 13     db8a42c    ECO, sign-off     -2.092    -21.2     +0.030     0         n/a    1,415,100   run13_eco_working.rst
-14     RECORD     ECO, sign-off,    +0.050    0.000     +0.030     0         0      1,415,845   run14_eco_record.rst
+14     4e8b2df    ECO, sign-off,    +0.050    0.000     +0.030     0         0      1,415,845   run14_eco_record.rst
                   PASS, recorded
 =====  =========  ================  ========  ========  =========  ========  =====  ==========  ====================================
 

@@ -9,9 +9,10 @@ Run 14: the ECO meets setup; its sign-off and record
 Run 14 reworked the ECO after run 13's setup miss and rebuilt its stages
 (``make -o build/flow/final.stamp eco-final``) on the working build folder,
 which holds run 11's release 1.0 database (same sha256, ``make
-check-eco-start``). The stage scripts of the final build are those of commit
-d2458db. Its sign-off ran on that build with ``--record``, and this record
-and runs/signoff.csv give its figures. It is not the release run of 1.1,
+check-eco-start``). The stage scripts and the configuration of the final
+build and its sign-off are those of commit 4e8b2df, which recorded it; the
+sign-off ran with ``--record``, and this record and runs/signoff.csv give
+its figures. It is not the release run of 1.1,
 which starts from an empty build folder.
 
 Causes of run 13's miss
@@ -122,8 +123,8 @@ upsized 42 cells and added no buffer, and its routed result met setup.
 Round 1 resized 14 of release 1.0's west input buffers (11 moved), round 2
 six (3 moved). Against release 1.0, 14 released cells moved and 3 more were
 resized in place, all of them input buffers of the ``proj_channel`` and
-``proj_view`` pins; the moved ones are listed in the frozen table with
-their reason. Every other released cell kept its master and place.
+``proj_view`` pins, moved by up to 25 um (``input24762``, 25.0 um east);
+the moved ones are listed in the frozen table with their reason. Every other released cell kept its master and place.
 
 The first build of this run chose a leaf behind a clock gate
 (``sg13g2_slgcp_1``) for the handshake register. Its sign-off failed
@@ -197,3 +198,64 @@ The project's own checks ran on the same build with the ECO's settings and
 passed: ``check-clock-final``, ``check-hold-final``, ``check-outline``,
 ``check-cells``, ``check-tm2``, ``check-scan``, ``check-xstate``,
 ``check-latency``, and ``check-eco-start`` and ``eco-fault-locked``.
+
+Hand-off views and their checks
+===============================
+
+After the sign-off, ``make signoff`` ran on the same build folder with the
+two ``signoff run`` commands replaced by a stand-in on the PATH that only
+prints its arguments, and with ``OWN_CHECKS=check-tm2`` and
+``ECO_START_CHECKS=check-eco-start``, to try the target's two branches
+without a second sign-off. It wrote the ECO's hand-off views and ran every
+hand-off check on them for real: ``check-abstract`` passed (antenna figures
+of the 251 signal pins within 0.001 um2 of the database's), ``check-pins``
+passed (doc/pins.rst unchanged), ``check-models`` passed at the slow,
+typical and fast corners (350 s), ``check-handoff-sdc`` passed (6 sessions
+without warnings, agreeing with sign-off), and ``timing-tables`` wrote its
+tables. A first try of the target found two faults in it, both fixed: the
+ECO's settings expanded its build folder empty (a simply expanded variable
+read before the folder's was set), and the summary stopped the recipe when
+no check was open.
+
+The flow against sign-off, func mode (ns):
+
+======  =====  ======  ========  ===============
+Corner  Check  Flow    Sign-off  Flow - sign-off
+======  =====  ======  ========  ===============
+slow    setup  +0.050  +0.050    +0.000
+slow    hold   +0.161  +0.161    -0.000
+fast    setup  +2.326  +2.307    +0.020
+fast    hold   +0.030  +0.030    +0.000
+======  =====  ======  ========  ===============
+
+Setup endpoints at sign-off, slow corner, by class (worst first; classes
+from 0.5 ns on left out):
+
+=======================  =========  ======  =====================================================
+Class                    Endpoints  Worst   Worst endpoint
+=======================  =========  ======  =====================================================
+register read            1,875      +0.050  ``u_control_regs/reg_rdata[12]``
+filter and linearizer    1,917      +0.105  ``u_ramp_filter/acc_q[32]``
+SRAM output              256        +0.133  ``u_bank_crossbar/g_bank[1].u_bank_port/u_bank/a_dout[30]``
+input port               361        +0.165  ``u_linearizer/samples_left[1]`` from ``proj_view[1]``
+edge fitter              499        +0.193  ``u_edge_fitter/u_inner_divider/remainder[24]``
+lane arithmetic          1,805      +0.235  ``g_lane[1].u_lane/value_q8[15]``
+sequencer                877        +0.316  ``u_sequencer/gate_pixel[11]``
+clock gating             157        +0.328  ``u_control_regs/g_harden[4].u_clock_gate/u_icg/GATE``
+=======================  =========  ======  =====================================================
+
+The window-request ports at the slow corner: ``win_ready`` +1.704 ns with
+4.3 ns of input delay, ``win_valid`` +0.838 ns against its 3.3 ns output
+budget, and the projection tags (``proj_view``, ``proj_channel``) +0.165
+ns, all in sign-off. The classes other than the input and output ports
+are paths of release 1.0 that the ECO did not change.
+
+``scripts/compare_views.py`` compared release 1.0's views (written by
+``make handoff`` from run 11's layout on the working build folder, with the
+``rst_n`` arc and without antenna figures) with these; its output is
+runs/run14_view_changes.txt, and the integration notes' section 10 is taken
+from it. The script printed the changed pin and the changed model value
+when run once on a copy of 1.0's views with one pin rectangle and one
+constraint value altered, and failed on a copy without clock_arrivals.txt.
+
+The layout picture of the ECO's final build is runs/eco_final.png.

@@ -168,6 +168,7 @@ def compare_models(old_dir, new_dir):
           f"{'setup max':>9}  {'hold max':>9}  {'clk-to-out max':>14}  {'tree max':>8}  largest change")
     print(f"{'':<20} {'':>5} {'':>5} {'':>9} {'(pF)':>8}  {'(ns)':>9}  {'(ns)':>9}  {'(ns)':>14}  {'(ns)':>8}")
     ok = True
+    details = []
     for corner in CORNERS:
         for suffix in ("", "_min"):
             name = f"fanbeam_{corner}{suffix}.lib"
@@ -179,6 +180,7 @@ def compare_models(old_dir, new_dir):
                       f"only new {sorted(set(new) - set(old))}")
             arcs = 0
             gone = added = 0
+            arc_changes = []
             cap_max = 0.0
             worst = {"setup": (0.0, ""), "hold": (0.0, ""), "edge": (0.0, ""), "tree": (0.0, "")}
             for pin in sorted(set(old) & set(new)):
@@ -187,6 +189,10 @@ def compare_models(old_dir, new_dir):
                 cap_max = max(cap_max, abs(new_cap - old_cap))
                 gone += len(set(old_arcs) - set(new_arcs))
                 added += len(set(new_arcs) - set(old_arcs))
+                arc_changes += [f"{pin}: {key[1]} to {key[0]} only in the old model"
+                                for key in sorted(set(old_arcs) - set(new_arcs)) if "transition" not in key[2]]
+                arc_changes += [f"{pin}: {key[1]} to {key[0]} only in the new model"
+                                for key in sorted(set(new_arcs) - set(old_arcs)) if "transition" not in key[2]]
                 for key in set(old_arcs) & set(new_arcs):
                     related, kind, table = key
                     if "transition" in table:
@@ -207,6 +213,15 @@ def compare_models(old_dir, new_dir):
                   f"{worst['setup'][0]:>+9.3f}  {worst['hold'][0]:>+9.3f}  {worst['edge'][0]:>+14.3f}  "
                   f"{worst['tree'][0]:>+8.3f}  "
                   f"{largest[1]}")
+            details.append((name, worst, arc_changes))
+    print()
+    print("largest change of each kind, and arcs in one model only:")
+    for name, worst, changes in details:
+        for group in ("setup", "hold", "edge", "tree"):
+            if worst[group][1]:
+                print(f"  {name:<20} {group:<6} {worst[group][0]:>+8.3f}  {worst[group][1]}")
+        for change in sorted(set(changes)):
+            print(f"  {name:<20} {change}")
     print()
     return ok
 

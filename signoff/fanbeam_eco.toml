@@ -352,7 +352,7 @@ except = [
     # The request flop, whose place the patch's request_pending takes; it
     # leaves its clk leaf and its scan chain
     "u_sequencer.win_valid$_DFFE_PN0P_",
-    # Input buffers of the projection tags and samples on the west edge,
+    # Input buffers of the projection tag pins (proj_channel, proj_view),
     # which the timing rounds upsized to drive the patch's tag check through
     # the routes that the patch's nets take around the channel below the
     # control registers' SRAM; each no longer fits its site and was legalized

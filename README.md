@@ -20,8 +20,9 @@ nothing stands in signoff/pending. That run is release 1.0.
 
 Release 1.1, an ECO on release 1.0's layout that registers the window
 handshake, signs off on the kit's current cell views and adds spare cells,
-is in progress and not signed off (its setup misses by 2.092 ns in run 13) (see "Release 1.1" below). The figures
-below are release 1.0's.
+is in progress: its sign-off on the working build folder is recorded (run
+14), and its release run from an empty build folder is still to be made
+(see "Release 1.1" below). The figures below are release 1.0's.
 
 ## Targets and results
 
@@ -96,42 +97,59 @@ so that `make` rebuilds 1.0's database exactly, and changes it by an ECO
 
 | File | Role |
 |---|---|
-| rtl.patch | registered window handshake; the linearizer checks a first sample in the cycle after the handshake against the request itself |
+| rtl.patch | registered window handshake: the sequencer registers it for the fill, the linearizer for its request registers and checks a first sample in the cycle after the handshake against the request itself |
 | bench.patch | the `tags` run answers some requests with the first sample in the cycle after the handshake |
-| faults/early_sample_dropped.patch | planted fault, caught by the patched bench and not by the locked one |
+| faults/early_sample_dropped.patch | planted fault, caught by the patched bench and not by the locked one (`make eco-fault-locked`) |
 | design.json, window_margin.sdc | the patched sources, and the ECO's 1.0 ns setup margin at `win_ready` |
 | netlist_patch.py | copies the changed cones of the patched RTL's synthesis into 1.0's database |
-| place_route.tcl, spares.tcl | clock leaves and scan for new flops, spare groups, legalization and incremental routing |
-| timing.tcl, final.tcl | two repair rounds with 1.0's cells held, and the final layout |
+| place_route.tcl, spares.tcl | patch placement, ungated clock leaves and scan for new flops, spare groups, incremental routing |
+| timing.tcl, final.tcl | two repair rounds with 1.0's cells held, sizing first on extracted parasitics, and the final layout |
 
 signoff/fanbeam_eco.toml names the kit's standard-cell Liberty at every
 corner, a `[frozen]` table against 1.0's database, the planted fault and
 goals that hold each domain's mean clock arrival within 0.010 ns of 1.0's.
-`make signoff` builds and signs off 1.0 as released, then the ECO, then the
-hand-off views of the ECO's layout; `make ci` also runs the patched bench.
+`make signoff` builds and signs off 1.0 as released and, beside it, the
+ECO, its own checks and the hand-off views of its layout; `make ci` also
+runs the patched bench and `make eco-fault-locked`.
 
-Done so far (runs/run12_eco_start.rst, runs/run13_eco_working.rst):
-- 1.0's database timed on the kit's views: -0.0015 ns at `win_ready`
-  against the 3.3 ns budget, next worst class +0.055 ns (register read).
-- RTL and bench patches: every bench run passes on the patched RTL, 1,024
-  cycles per view, 13 cycles of pixel latency; the faults check passes.
-- On the working build folder the ECO's stages run to a final layout
-  (run 13). Its sign-off, every check but DRC and record, passed 29 checks
-  (frozen with 0 cells moved or resized, equiv, rtl, gatesim, coverage,
-  mutants, routing, LVS, antenna, IR drop, goals and faults among them) and
-  failed setup: -2.092 ns at the slow corner on 19 linearizer registers
-  behind the registered handshake. Hold is +0.030 ns, and the mean clock
-  arrivals stay within 0.001 ns of 1.0's. signoff/pending lists the misses.
-- Hand-off views: antenna figures in the abstract, no `rst_n` arc in the
-  models, every session message of the model check parsed or listed, and
-  the interpolation error measured at all three corners, each check seen to
-  fail (runs/handoff_checks.rst), on release 1.0's views.
+State on the working build folder (run 14, runs/run14_eco_record.rst; the
+stage scripts and the configuration are those of the commit that added
+the ECO's rows to runs/signoff.csv, named in runs/README.rst):
+- The ECO's sign-off with `--record` gave **SIGNOFF PASS** (31 checks passed;
+  rebuilt, levels and record not applicable). Setup WNS +0.050 ns at the
+  slow corner, hold WNS +0.030 ns at the fast corner; `win_ready` keeps
+  +1.704 ns of setup slack with the ECO's 4.3 ns input delay, 2.704 ns
+  against the 3.3 ns budget. runs/signoff.csv holds the ECO's rows of
+  that run, and signoff/pending is empty.
+- `frozen` passed with cells_added 1,745, cells_removed 201, cells_resized
+  17, cells_moved 14 and nets_rerouted 1,429. The moved and resized cells
+  are input buffers of `proj_channel` and `proj_view` of release 1.0,
+  upsized by the timing rounds; each moved one is listed in the frozen
+  table with its reason.
+- Mean clock arrivals against 1.0's: clk -0.0003, -0.0007 and -0.0006 ns
+  and hclk -0.0002, -0.0003 and -0.0002 ns at the slow, typical and fast
+  corners (goals pass at 0.010 ns).
+- The project's own checks on the ECO's layout passed (clock, hold area,
+  outline, cells, TopMetal2, scan, four-state, latency), as did
+  `check-eco-start` and `eco-fault-locked`.
+- Hand-off views of the ECO's layout, written after that sign-off:
+  `check-abstract` (antenna figures of every signal pin), `check-pins`,
+  `check-models` (all three corners), `check-handoff-sdc` and
+  `timing-tables` passed. They ran through `make signoff` with a stand-in
+  for the two `signoff run` commands, which also tried the target's two
+  branches. The integration notes' section 10 gives the changes from 1.0:
+  outline, pins, supply straps and clock insertion stay (means within
+  0.001 ns); the netlist, SPEF, models and GDS change (`win_ready` setup
+  -2.70 ns and `win_valid` clock-to-output +2.50 ns at the slow corner).
 
-Open in release 1.1: the ECO's setup at the slow corner (placement of the
-patch cells and the mapped depth of the tag check, runs/run13_eco_working.rst),
-DRC and the own checks on its final build, the ECO's rows in runs/signoff.csv, the views built from the ECO's
-layout, the integration notes' "Changes from 1.0" section, and the release
-run from an empty build folder.
+![ECO layout, run 14](runs/eco_final.png)
+- 1.0's database on the kit's views (run 12): -0.0015 ns at `win_ready`
+  against the 3.3 ns budget; the ECO's starting point.
+
+Open in release 1.1: the release run (`make signoff
+SIGNOFF_FLAGS=--release` from an empty build folder, with the lock
+compared), which gives the release commit and the figures of the targets
+table for 1.1. The targets table below still gives release 1.0's figures.
 
 ## Closed and open
 
@@ -190,7 +208,8 @@ routing and the ECO rounds on 10.
 
 The test command is `make ci`. It runs the model self-test, the bench,
 coverage and mutants through `signoff run --only`, the latency run, the
-ECO's patched bench (`make eco-bench`), the flow
+ECO's patched bench (`make eco-bench`), the planted fault against the
+locked bench (`make eco-fault-locked`), the flow
 through global placement with the floorplan check, and `signoff run
 --early` on the placed database.
 
@@ -204,7 +223,9 @@ through global placement with the floorplan check, and `signoff run
 | `make eco` | three rounds of extraction, repair and routing of the changed nets |
 | `make final` | final database, netlist, SPEF and GDS |
 | `make eco-final` | release 1.1's ECO on the final database: patched synthesis, netlist patch, routing, repair rounds, final layout in build/eco/flow |
-| `make signoff` | the whole flow, the own checks, `signoff run`, the hand-off views and their checks |
+| `make signoff` | release 1.0's flow, own checks and `signoff run`, and beside them the ECO, its own checks, `signoff run`, hand-off views and their checks; logs in build/signoff_branches |
+| `make eco-fault-locked` | the ECO's faults check on a copy with the locked bench, which must miss the planted fault |
+| `make check-eco-start` | release 1.0's rebuilt final.odb against run 11's sha256 |
 | `make handoff` | after a sign-off run: LEF abstract, Liberty models, netlist, SPEF, GDS, SDCs, pin table |
 | `make check-latency` | pixel update latency of the RTL against 20 cycles |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
