@@ -113,8 +113,8 @@ ECO, its own checks and the hand-off views of its layout; `make ci` also
 runs the patched bench and `make eco-fault-locked`.
 
 State on the working build folder (run 14, runs/run14_eco_record.rst; the
-stage scripts and the configuration are those of the commit that added
-the ECO's rows to runs/signoff.csv, named in runs/README.rst):
+stage scripts and the configuration are those of commit 4e8b2df, which
+added the ECO's rows to runs/signoff.csv):
 - The ECO's sign-off with `--record` gave **SIGNOFF PASS** (31 checks passed;
   rebuilt, levels and record not applicable). Setup WNS +0.050 ns at the
   slow corner, hold WNS +0.030 ns at the fast corner; `win_ready` keeps
@@ -141,8 +141,6 @@ the ECO's rows to runs/signoff.csv, named in runs/README.rst):
   outline, pins, supply straps and clock insertion stay (means within
   0.001 ns); the netlist, SPEF, models and GDS change (`win_ready` setup
   -2.70 ns and `win_valid` clock-to-output +2.50 ns at the slow corner).
-
-![ECO layout, run 14](runs/eco_final.png)
 - 1.0's database on the kit's views (run 12): -0.0015 ns at `win_ready`
   against the 3.3 ns budget; the ECO's starting point.
 
@@ -150,6 +148,8 @@ Open in release 1.1: the release run (`make signoff
 SIGNOFF_FLAGS=--release` from an empty build folder, with the lock
 compared), which gives the release commit and the figures of the targets
 table for 1.1. The targets table below still gives release 1.0's figures.
+
+![ECO layout, run 14](runs/eco_final.png)
 
 ## Closed and open
 
