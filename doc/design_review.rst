@@ -70,9 +70,9 @@ handshake, timed on the kit's current cell views, with spare cells) was
 reviewed against the requirements, the plan and the released project by
 working cases through the RTL, the bench, the flow scripts and the sign-off
 command's rules. The following table gives each finding, the fix and what
-covers it. The status column gives the state on the working build of the
-ECO (run 14), whose sign-off was recorded with ``--record``; the release
-run of 1.1 is still to be made.
+covers it. The status column gives the state in the release run of 1.1
+(run 15), which built release 1.0 and the ECO from an empty build folder
+and signed off both under the release bars.
 
 =====  ==========================================  ========  ==================================================  ==============================================  ========
 ID     Failing case                                Severity  Fix                                                 Covered by                                      Status
@@ -85,12 +85,12 @@ RE-2   A ``[frozen]`` except list naming added     serious   ``except`` lists on
        cells and fill matches no change                      with its reason
 RE-3   A new flop on the nearest clock leaf        serious   The flop goes on the nearest ungated leaf with      Sign-off ``electrical`` (fanout), ``equiv``     passes
        breaks the fanout limit, and a tied spare             fewer than eight sinks within 0.05 ns of the mean   and ``gatesim``, and ``check-scan`` on the
-       flop fails the scan check                             arrival; no spare flop (specification, 10.3)        ECO's layout (run 14)
+       flop fails the scan check                             arrival; no spare flop (specification, 10.3)        ECO's layout (run 15)
 RE-4   A registered handshake drops a first        serious   The linearizer checks a sample in the cycle after   ``tags`` of the patched bench; the planted      passes
        sample in the next cycle and the view                 the handshake against the request's own fields      fault fails it and passes the locked bench
        hangs                                                 (specification, 4.4)                                (``make eco-fault-locked``)
-RE-5   The release run's record check needs the    serious   The record is renewed with ``--record`` on the      The ECO's rows in runs/signoff.csv (run 14);    pending
-       ECO's rows, and two full runs do not fit              working build and committed before one release      the release run of 1.1
-       one session                                           run from an empty build folder; ``make signoff``
+RE-5   The release run's record check needs the    serious   The record is renewed with ``--record`` on the      The ECO's rows in runs/signoff.csv (run 14);    passes
+       ECO's rows, and two full runs do not fit              working build and committed before one release      the release run of 1.1 (run 15), whose
+       one session                                           run from an empty build folder; ``make signoff``    ``record`` checks passed for 1.0 and the ECO
                                                              runs 1.0 and the ECO side by side
 =====  ==========================================  ========  ==================================================  ==============================================  ========

@@ -89,7 +89,8 @@ filter's counters and the window fill through logic without a register, and
 leaves only 0.10 ns at the slow corner (-0.0015 ns with the kit's current
 cell views), so the acquisition buffer must drive it within its 3.3 ns. From
 release 1.1 ``win_ready`` meets only the handshake gate before a register
-and keeps 2.70 ns beyond its 3.3 ns budget at the slow corner (run 14).
+and keeps 2.70 ns beyond its 3.3 ns budget at the slow corner (run 15,
+the release run of 1.1).
 
 Paths between ``clk`` and ``hclk`` are bounded by 8.0 ns without clock
 latency and have no hold check. Only the register bridge crosses, through
@@ -114,22 +115,26 @@ against the mean.
 =========  =====  ============  =====  =====  =====
 Corner     Clock  Registers     Min    Mean   Max
 =========  =====  ============  =====  =====  =====
-slow       clk    all (9,244)   1.842  1.985  2.130
-slow       clk    ports (395)   1.870  1.998  2.116
+slow       clk    all (9,246)   1.842  1.985  2.123
+slow       clk    ports (345)   1.870  1.993  2.114
 slow       hclk   all (117)     0.681  0.695  0.708
 slow       hclk   ports (94)    0.681  0.696  0.708
-typical    clk    all (9,244)   1.144  1.238  1.347
-typical    clk    ports (395)   1.165  1.259  1.337
+typical    clk    all (9,246)   1.144  1.237  1.339
+typical    clk    ports (345)   1.165  1.255  1.332
 typical    hclk   all (117)     0.428  0.437  0.446
-typical    hclk   ports (94)    0.428  0.437  0.445
-fast       clk    all (9,244)   0.735  0.811  0.897
-fast       clk    ports (395)   0.762  0.834  0.890
-fast       hclk   all (117)     0.289  0.294  0.299
-fast       hclk   ports (94)    0.289  0.294  0.299
+typical    hclk   ports (94)    0.428  0.437  0.444
+fast       clk    all (9,246)   0.735  0.810  0.892
+fast       clk    ports (345)   0.761  0.831  0.887
+fast       hclk   all (117)     0.288  0.294  0.299
+fast       hclk   ports (94)    0.288  0.294  0.299
 =========  =====  ============  =====  =====  =====
 
-The counts include the 13 clock pins of the SRAMs in ``clk``. The means
-equal sign-off's clock arrival figures. ``make handoff`` writes the table
+The figures are release 1.1's, from its release run (run 15). The counts
+include the 13 clock pins of the SRAMs in ``clk``. The means equal
+sign-off's clock arrival figures and lie within 0.001 ns of release 1.0's
+(section 10). Release 1.0 had 9,244 ``clk`` registers and 395 ``clk``
+port registers, since the ECO changed which registers take ``win_ready``
+and launch ``win_valid``. ``make handoff`` writes the table
 again as clock_arrivals.txt, with the latest arrival at each corner.
 
 5. Power
@@ -267,7 +272,10 @@ the window handshake is registered, the block is timed on the kit's current
 cell views at every corner, and spare-cell groups fill free sites. The
 following table gives what the chip must read again and what stays, with
 the differences measured between 1.0's views and 1.1's by
-``scripts/compare_views.py`` (run 14, on 1.0's views as ``make handoff`` wrote them from run 11's layout, and on 1.1's from the ECO's layout of run 14; the release run of 1.1 will give them again).
+``scripts/compare_views.py`` on 1.0's views, as ``make handoff`` wrote
+them from run 11's layout, and on 1.1's from the release run of 1.1 (run
+15), whose views equal those of run 14 but for the dates in the SPEF and
+GDS.
 
 =============================  ==============  ==========================================================
 View or figure                 Chip            Measured change from 1.0

@@ -30,6 +30,9 @@ Run    Commit     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 13     db8a42c    ECO, sign-off     -2.092    -21.2     +0.030     0         n/a    1,415,100   run13_eco_working.rst
 14     4e8b2df    ECO, sign-off,    +0.050    0.000     +0.030     0         0      1,415,845   run14_eco_record.rst
                   PASS, recorded
+15     d1cead4    1.1 release,      +0.050    0.000     +0.030     0         0      1,415,845   run15_release.rst
+                  PASS (1.0 and
+                  ECO)
 =====  =========  ================  ========  ========  =========  ========  =====  ==========  ====================================
 
 Runs 1 and 3 ran on RTL that was not committed on its own. Run 1 had neither
@@ -53,7 +56,9 @@ input delay at ``win_ready``, 1.0 ns beyond the acquisition buffer's budget).
 Run 13 gives the sign-off figures of the ECO's final build on the working
 build folder, without DRC. Run 14 gives the reworked ECO's sign-off on the
 working build folder, whose figures runs/signoff.csv holds under
-fanbeam_eco; it is not a release run.
+fanbeam_eco; it is not a release run. Run 15 is the release run of 1.1 from an empty
+build folder: release 1.0 and the ECO both signed off under the release
+bars, and the row gives the ECO's figures (release 1.0's equal run 11's).
 Run 6's
 sign-off TNS was not kept when its build folder was lost; the flow's own
 nominal extraction read -527.967 ns there.

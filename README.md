@@ -13,39 +13,41 @@ in IHP SG13G2 on a yield-approved cell list, with a 120 MHz core clock, a
 The RTL is frozen (specification, section 9.5). `make signoff` takes the
 design from a clean checkout to GDS, through three ECO rounds on the routed
 database, runs the complete sign-off with the project's own checks, and
-builds and checks the hand-off views. Run 11, on commit 609fc6b from an
-empty build folder, gave **SIGNOFF PASS** under the release bars in both
-modes at every corner, and every own check and hand-off check passed, so
-nothing stands in signoff/pending. That run is release 1.0.
+beside it builds release 1.1's ECO on that database, signs it off and
+builds and checks the hand-off views of its layout.
 
-Release 1.1, an ECO on release 1.0's layout that registers the window
-handshake, signs off on the kit's current cell views and adds spare cells,
-is in progress: its sign-off on the working build folder is recorded (run
-14), and its release run from an empty build folder is still to be made
-(see "Release 1.1" below). The figures below are release 1.0's.
+Release 1.1 is an ECO on release 1.0's layout that registers the window
+handshake, signs off on the kit's current cell views and adds spare cells.
+Run 15, on commit d1cead4 from an empty build folder, gave **SIGNOFF PASS**
+under the release bars, with the lock compared, for release 1.0 as
+released and for the ECO, and every own check and hand-off check passed,
+so nothing stands in signoff/pending. That run is release 1.1. Run 11
+(commit 609fc6b) is release 1.0.
 
 ## Targets and results
 
-Figures come from run 11 on commit 609fc6b (extracted parasitics, sign-off
-command and the project's own checks). Run 10 on commit 55e6a24, also from
-an empty build folder, gave the same database and figures. runs/README.rst
-names each run.
+Figures come from run 15 on commit d1cead4, the release run of 1.1, and for
+release 1.0 from run 11 on commit 609fc6b (extracted parasitics, sign-off
+command and the project's own checks). Release 1.1 is timed on the kit's
+standard-cell views (revision 0.1.4) at every corner, and release 1.0 on
+the flow scripts' platform copy (revision 0.1.3). runs/README.rst names
+each run.
 
-| Target | Requirement | Measured | Source |
-|---|---|---|---|
-| Core clock | 120 MHz, slow corner | setup WNS +0.099 ns, no endpoint misses | run 11, sign-off `slack` |
-| Fabric clock | 75 MHz | met | run 11, sign-off `slack` |
-| Hold | slow and fast corners | WNS +0.041 ns at the fast corner | run 11, sign-off `slack` |
-| Throughput | 1,024 cycles per view per tile at 2 lanes | 1,024, every view, tile changes cost 0 cycles | run 11, bench `workload`, sign-off `goals` |
-| Pixel update latency | at most 20 cycles | 13 cycles on every one of 1,058,816 updates | run 11, `check-latency` |
-| Size | about 32,000 cells | 79,870 cells without mapper buffers | specification, section 9.5 |
-| Utilization | 52% at start | 51.9% from synthesis, 59.4% in the final database | run 11, `check-outline` |
-| Outline | 1.5:1, fixed at RTL freeze | 2,472.00 x 1,648.08 um die (1.4999), 4,074,054 um2 | run 11, `check-outline`, sign-off `goals` |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | clk 2.254 ns and 0.299 ns, hclk 0.753 ns and 0.028 ns | run 11, `check-clock-final` |
-| Hold buffers | under 8% of cell area | 1.45% | run 11, `check-hold-final` |
-| Static IR drop | 3% per rail | 0.235% on VDD, 0.226% on VSS | run 11, sign-off `ir` |
-| Routing layers | signals on Metal1 to Metal5, TopMetal2 empty | 0 shapes on TopMetal2 | run 11, `check-tm2` |
-| Cell list | approved cells only | no other master in the final netlist or database | run 11, `check-cells` |
+| Target | Requirement | 1.1, run 15 | 1.0, run 11 | Source |
+|---|---|---|---|---|
+| Core clock | 120 MHz, slow corner | setup WNS +0.050 ns, no endpoint misses | +0.099 ns | sign-off `slack` |
+| Fabric clock | 75 MHz | met | met | sign-off `slack` |
+| Hold | slow and fast corners | WNS +0.030 ns at the fast corner | +0.041 ns | sign-off `slack` |
+| Throughput | 1,024 cycles per view per tile at 2 lanes | 1,024, every view, tile changes cost 0 cycles | same | bench `workload`, sign-off `goals` |
+| Pixel update latency | at most 20 cycles | 13 cycles on every one of 1,058,816 updates | same | `check-latency` |
+| Size | about 32,000 cells | 79,914 logic cells | 79,722 | sign-off `size`, specification, section 9.5 |
+| Utilization | 52% at start | 51.96% from synthesis, 59.8% in the final database | 51.96%, 59.4% | `check-outline` |
+| Outline | 1.5:1, fixed at RTL freeze | 2,472.00 x 1,648.08 um die (1.4999), 4,074,054 um2 | same | `check-outline`, sign-off `goals` and `frozen` |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | clk 2.246 ns and 0.292 ns, hclk 0.753 ns and 0.028 ns | clk 2.254 and 0.299 ns, hclk 0.753 and 0.028 ns | `check-clock-final` |
+| Hold buffers | under 8% of cell area | 1.44% | 1.45% | `check-hold-final` |
+| Static IR drop | 3% per rail | 0.238% on VDD, 0.2295% on VSS | 0.235%, 0.226% | sign-off `ir` |
+| Routing layers | signals on Metal1 to Metal5, TopMetal2 empty | 0 shapes on TopMetal2 | same | `check-tm2` |
+| Cell list | approved cells only | no other master in the final netlist or database | same | `check-cells` |
 
 The size is about 2.5 times the requirements' figure. The kit has no adder
 cells, and the lanes, the filter and the linearizer are built mostly of
@@ -89,7 +91,14 @@ Open in the release:
 - The four-state check runs on the final netlist, since Icarus cannot read
   the RTL.
 
-## Release 1.1 (in progress)
+## Release 1.1
+
+Release 1.1 is commit d1cead4, built by run 15 (`make signoff
+SIGNOFF_FLAGS=--release` from an empty build folder, with the lock
+compared), whose record is runs/run15_release.rst. The ECO's figures of
+runs/signoff.csv come from run 14 (commit 4e8b2df), whose build and
+sign-off run 15 repeated exactly: the same final database byte for byte,
+the same slack at every endpoint, and views equal but for their dates.
 
 Release 1.1 keeps release 1.0's RTL, flow scripts and sign-off configuration,
 so that `make` rebuilds 1.0's database exactly, and changes it by an ECO
@@ -112,44 +121,64 @@ goals that hold each domain's mean clock arrival within 0.010 ns of 1.0's.
 ECO, its own checks and the hand-off views of its layout; `make ci` also
 runs the patched bench and `make eco-fault-locked`.
 
-State on the working build folder (run 14, runs/run14_eco_record.rst; the
-stage scripts and the configuration are those of commit 4e8b2df, which
-added the ECO's rows to runs/signoff.csv):
-- The ECO's sign-off with `--record` gave **SIGNOFF PASS** (31 checks passed;
-  rebuilt, levels and record not applicable). Setup WNS +0.050 ns at the
-  slow corner, hold WNS +0.030 ns at the fast corner; `win_ready` keeps
-  +1.704 ns of setup slack with the ECO's 4.3 ns input delay, 2.704 ns
-  against the 3.3 ns budget. runs/signoff.csv holds the ECO's rows of
-  that run, and signoff/pending is empty.
-- `frozen` passed with cells_added 1,745, cells_removed 201, cells_resized
-  17, cells_moved 14 and nets_rerouted 1,429. The moved and resized cells
-  are input buffers of `proj_channel` and `proj_view` of release 1.0,
-  upsized by the timing rounds; each moved one is listed in the frozen
-  table with its reason.
+Run 15's results:
+- Release 1.0 rebuilt with run 11's database (same sha256) and gave
+  **SIGNOFF PASS** (30 checks passed) under the release bars.
+- The ECO gave **SIGNOFF PASS** (32 checks passed; rebuilt and levels not
+  applicable) under the release bars, on the kit's views at every corner,
+  with `frozen`, the goals, the planted fault and the record passing.
+  Setup WNS +0.050 ns at the slow corner, hold WNS +0.030 ns at the fast
+  corner.
+- `win_ready` keeps +1.704 ns of setup slack at the slow corner with the
+  ECO's 4.3 ns input delay, so 2.704 ns beyond the 3.3 ns budget (1.0 on
+  the same views: -0.0015 ns). `win_valid` keeps +0.838 ns on its 3.3 ns
+  output budget.
+- `frozen`: cells_added 1,745, cells_removed 201, cells_resized 17,
+  cells_moved 14 and nets_rerouted 1,429. The moved and resized cells are
+  input buffers of `proj_channel` and `proj_view` of release 1.0, upsized
+  by the timing rounds; each moved one is listed in the frozen table with
+  its reason.
 - Mean clock arrivals against 1.0's: clk -0.0003, -0.0007 and -0.0006 ns
   and hclk -0.0002, -0.0003 and -0.0002 ns at the slow, typical and fast
-  corners (goals pass at 0.010 ns).
-- The project's own checks on the ECO's layout passed (clock, hold area,
-  outline, cells, TopMetal2, scan, four-state, latency), as did
-  `check-eco-start` and `eco-fault-locked`.
-- Hand-off views of the ECO's layout, written after that sign-off:
-  `check-abstract` (antenna figures of every signal pin), `check-pins`,
-  `check-models` (all three corners), `check-handoff-sdc` and
-  `timing-tables` passed. They ran through `make signoff` with a stand-in
-  for the two `signoff run` commands, which also tried the target's two
-  branches. The integration notes' section 10 gives the changes from 1.0:
-  outline, pins, supply straps and clock insertion stay (means within
-  0.001 ns); the netlist, SPEF, models and GDS change (`win_ready` setup
-  -2.70 ns and `win_valid` clock-to-output +2.50 ns at the slow corner).
-- 1.0's database on the kit's views (run 12): -0.0015 ns at `win_ready`
-  against the 3.3 ns budget; the ECO's starting point.
+  corners (goals at 0.010 ns).
+- Every own check passed on both layouts, as did `check-eco-start` and
+  `eco-fault-locked`.
 
-Open in release 1.1: the release run (`make signoff
-SIGNOFF_FLAGS=--release` from an empty build folder, with the lock
-compared), which gives the release commit and the figures of the targets
-table for 1.1. The targets table below still gives release 1.0's figures.
+The following views of 1.1 are delivered from the ECO's layout, each with
+the checks that it passed in run 15.
 
-![ECO layout, run 14](runs/eco_final.png)
+| View | Checked by |
+|---|---|
+| fanbeam.gds | sign-off `drc`, `lvs`, `antenna`, `frozen`; `check-tm2` |
+| fanbeam.lef | `check-abstract`: size, pins, supply straps, obstructions, TopMetal2 free, each signal pin's antenna figures |
+| fanbeam.v | sign-off `equiv`, `gatesim`; `check-cells`, `check-scan`, `check-xstate` |
+| fanbeam_<corner>.spef (slow, typical, fast) | sign-off's own extraction |
+| fanbeam_func.sdc, fanbeam_shift.sdc | `check-handoff-sdc` |
+| fanbeam_<corner>.lib and fanbeam_<corner>_min.lib (func: slow, typical, fast) | `check-models`, at all three corners, with no `rst_n` arc and no unlisted OpenSTA message |
+| pins.rst, clock_arrivals.txt | `check-pins`; clock means equal sign-off's |
+| celllist/ | `check-cells` |
+
+The integration notes' section 10 gives what the chip must read again
+(netlist, SPEF, timing models, GDS) and what stays (outline, pins, supply
+straps, clock insertion within 0.001 ns).
+
+Open in release 1.1:
+- The neighbours' owners have not accepted the abstract, the clock
+  insertion figures or the port budgets (integration notes, section 9).
+- No model of the shift mode is delivered (integration notes, section 8).
+- Three mutants survive the patched bench, all in the sequencer
+  (`slot_issue` and `active_gated` never reset, `any_used_q` stuck at 1);
+  the mutant check's bars are met.
+- The four-state check runs on the final netlist, since Icarus cannot read
+  the RTL.
+- Under the release bars sign-off's DRC leaves out the kit's extra rules,
+  and it checks no density. Run 14's sign-off ran DRC on the same GDS
+  without that note.
+- `win_valid` leaves the block 2.5 ns later in the cycle than in 1.0 (slow
+  corner) and keeps +0.838 ns on its budget (integration notes, section
+  10).
+
+![ECO layout, run 14's build, equal to run 15's](runs/eco_final.png)
 
 ## Closed and open
 
@@ -174,8 +203,15 @@ Closed:
   setup, hold, slew, capacitance, fanout, clock, antenna, IR drop, DRC and
   LVS met.
 - Hand-off views and their checks, and the integration notes.
+- Release 1.1: the window-handshake ECO on release 1.0's layout, on the
+  kit's views at every corner, with spare cells, the hand-off views' open
+  items of 1.0 closed (antenna figures, no `rst_n` arc, strict model
+  messages, interpolation at all three corners, changes from 1.0), and
+  SIGNOFF PASS for 1.0 and the ECO under the release bars in run 15
+  (commit d1cead4).
 
-Open: the items listed under release 1.0, and release 1.1 as listed above.
+Open: the items listed under release 1.1, which include those of release
+1.0 that 1.1 does not close.
 
 ## Hand-off
 
@@ -189,14 +225,15 @@ integration notes against the abstract (`check-pins`), the models against
 the block's own timing (`check-models`) and the SDCs against sign-off's
 slack (`check-handoff-sdc`). doc/integration.rst holds the integration
 notes. The following table gives the mean clock arrival at the registers of
-each domain, from run 11's sign-off, for balancing with the neighbours'
-trees (integration notes, section 4).
+each domain, from run 15's sign-off of release 1.1, for balancing with the
+neighbours' trees (integration notes, section 4). Release 1.0's lie within
+0.001 ns of them.
 
 | Corner | `clk` (ns) | `hclk` (ns) |
 |---|---|---|
 | slow_1p08V_125C | 1.985 | 0.695 |
-| typ_1p20V_25C | 1.238 | 0.437 |
-| fast_1p32V_m40C | 0.811 | 0.294 |
+| typ_1p20V_25C | 1.237 | 0.437 |
+| fast_1p32V_m40C | 0.810 | 0.294 |
 
 ## Building
 
@@ -234,6 +271,7 @@ through global placement with the floorplan check, and `signoff run
 
 build/ may be a link to a cache folder. Every stage reruns when the content
 of its inputs changes, and the stages repeat exactly at the pinned thread
-counts. From an empty build folder, `make signoff` without the hand-off views
-took 2 h 13 min in run 10, with a second run sharing the machine; the views
-and their checks add about 20 minutes.
+counts. From an empty build folder, `make signoff` took 2 h 35 min in run
+15 on an otherwise idle machine: 1.0's flow 78 minutes, then 1.0's sign-off
+beside the ECO's build (41 minutes), sign-off (15 minutes) and views with
+their checks (17 minutes).
