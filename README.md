@@ -141,6 +141,9 @@ Run 15's results:
 - Mean clock arrivals against 1.0's: clk -0.0003, -0.0007 and -0.0006 ns
   and hclk -0.0002, -0.0003 and -0.0002 ns at the slow, typical and fast
   corners (goals at 0.010 ns).
+- 285 spare groups (1,140 spare cells and 285 tie cells) on free sites,
+  listed in runs/run15_spares.txt; no spare flip-flop (specification,
+  section 10.3).
 - Every own check passed on both layouts, as did `check-eco-start` and
   `eco-fault-locked`.
 
