@@ -2,9 +2,10 @@
 # ==============================================================================
 # check_models.py: timing models against the block's own port timing
 # ==============================================================================
-# python3 scripts/check_models.py --models DIR --work DIR, with PLATFORM_DIR
-# and PDK_ROOT in the environment. DIR holds fanbeam_<corner>.lib (max) and
-# fanbeam_<corner>_min.lib (min).
+# python3 scripts/check_models.py --models DIR --sdc FUNC_SDC [--shift-sdc
+# SHIFT_SDC] --work DIR, with PLATFORM_DIR and PDK_ROOT in the environment.
+# DIR holds fanbeam_<corner>.lib (max) and fanbeam_<corner>_min.lib (min) of
+# the func mode, and fanbeam_shift_<corner>.lib and _min.lib of the shift mode.
 
 import argparse
 import os
@@ -18,6 +19,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 SESSION = ROOT / "scripts" / "check_models.tcl"
 SPEF_NAMES = {"slow": "final_slow.spef", "typ": "final.spef", "fast": "final_fast.spef"}
+MODE_NAMES = {"func": "functional mode", "shift": "shift mode"}
 
 # ------------------------------------------------------------------------------
 # Tolerances (ns)
@@ -40,27 +42,49 @@ INTERPOLATION_TOLERANCE = 0.010
 LATENCY_TOLERANCE = 0.001
 
 
-# Session messages that are expected, each with its reason. Every other
-# line of a session log fails the check.
+# Session messages that are expected, each with the modes and sides it is
+# expected in and its reason. Every other line of a session log, and every
+# other SDC warning, fails the check. In shift both clocks have the 50 ns
+# period, so STA-1010 has no cause there.
 ALLOWED_MESSAGES = [
     ("STA-1010", r"Warning 1010: No common period was found between clocks (\S+) and (\S+)\.",
+     ("func",), ("block", "model"),
      "each clock in turn gets input delays on every data input, and the paths from "
      "inputs that reach the other domain, which pair clocks of no common period, "
      "are not recorded, since a model arc refers to one clock"),
+    ("STA-473", r"Warning 473: \S+ line \d+, no valid objects specified for -to\.",
+     ("shift",), ("model",),
+     "the shift SDC's two hold exceptions between the domains end at the D pins of "
+     "each domain's registers, and the model has no registers, so both lists are empty; "
+     "the paths they cover lie inside the block"),
 ]
 SESSION_LINE = r"(block|model) \S+: \S+ in [0-9.]+ s"
+
+
+def allowed_message(line, mode, side):
+    for label, pattern, modes, sides, _ in ALLOWED_MESSAGES:
+        if mode in modes and side in sides and re.fullmatch(pattern, line):
+            return label
+    return None
 
 
 class CheckError(Exception):
     pass
 
 
-def run_session(side, corner, args, table, log, loads):
+# Model and work file names of a mode and corner: slow for func, shift_slow for shift
+def stem(mode, corner):
+    return corner if mode == "func" else f"{mode}_{corner}"
+
+
+def run_session(side, mode, corner, sdc, args, table, log, loads):
+    label = stem(mode, corner)
     env = dict(os.environ)
     env.update({
         "CHECK_SIDE": side,
+        "CHECK_MODE": mode,
         "CHECK_CORNER": corner,
-        "CHECK_SDC": str(args.sdc),
+        "CHECK_SDC": str(sdc),
         "CHECK_TABLE": str(table),
         "CHECK_THREADS": str(args.threads),
         "CHECK_LOADS": " ".join(f"{load:.6g}" for load in loads),
@@ -69,9 +93,9 @@ def run_session(side, corner, args, table, log, loads):
         env["CHECK_NETLIST"] = str(args.flow / "final.v")
         env["CHECK_SPEF"] = str(args.flow / SPEF_NAMES[corner])
     else:
-        env["CHECK_MODEL"] = str(args.models / f"fanbeam_{corner}.lib")
-        env["CHECK_MIN_MODEL"] = str(args.models / f"fanbeam_{corner}_min.lib")
-        env["CHECK_WRAPPER"] = str(args.work / f"wrapper_{corner}.v")
+        env["CHECK_MODEL"] = str(args.models / f"fanbeam_{label}.lib")
+        env["CHECK_MIN_MODEL"] = str(args.models / f"fanbeam_{label}_min.lib")
+        env["CHECK_WRAPPER"] = str(args.work / f"wrapper_{label}.v")
     if table.exists():
         table.unlink()
     started = time.time()
@@ -81,13 +105,13 @@ def run_session(side, corner, args, table, log, loads):
                                     env=env, stdout=handle, stderr=subprocess.STDOUT,
                                     timeout=args.timeout)
         except subprocess.TimeoutExpired:
-            raise CheckError(f"{side} session at {corner} ran over {args.timeout} s, see {log}")
+            raise CheckError(f"{side} session at {label} ran over {args.timeout} s, see {log}")
     if result.returncode != 0 or not table.exists():
-        raise CheckError(f"{side} session at {corner} failed (exit {result.returncode}), see {log}")
+        raise CheckError(f"{side} session at {label} failed (exit {result.returncode}), see {log}")
     return time.time() - started
 
 
-def read_log(path):
+def read_log(path, mode, side):
     """Allowed messages by pattern and count, and every line that is neither allowed nor parsed"""
     allowed = Counter()
     unknown = []
@@ -95,10 +119,9 @@ def read_log(path):
         line = line.strip()
         if not line or re.fullmatch(SESSION_LINE, line):
             continue
-        for label, pattern, _ in ALLOWED_MESSAGES:
-            if re.fullmatch(pattern, line):
-                allowed[label] += 1
-                break
+        label = allowed_message(line, mode, side)
+        if label:
+            allowed[label] += 1
         else:
             unknown.append(f"{path.name}:{number}: {line}")
     return allowed, unknown
@@ -120,6 +143,17 @@ def table_midpoints(model):
     if len(points) < 2:
         raise CheckError(f"{model} has fewer than two load points")
     return [round((low + high) / 2, 6) for low, high in zip(points, points[1:])]
+
+
+# The func and shift models of a corner differ by a fraction of a picosecond,
+# so a swapped file would pass the timing comparison. The library names tell
+# them apart.
+def check_library(model, name):
+    if not model.exists():
+        raise CheckError(f"no model {model}")
+    found = re.search(r"^\s*library\s*\(\s*(\S+?)\s*\)", model.read_text(), re.M)
+    if not found or found.group(1) != name:
+        raise CheckError(f"{model} holds the library {found.group(1) if found else 'none'}, not {name}")
 
 
 # ------------------------------------------------------------------------------
@@ -196,7 +230,7 @@ def optimism(kind, bound, block, model):
     return block - model
 
 
-def compare(corner, block, model, report):
+def compare(corner, mode, block, model, report):
     failures = []
     rows = []
 
@@ -210,7 +244,7 @@ def compare(corner, block, model, report):
     def excuse(port):
         role, value, pins = block_ports.get(port, ("-", "-", 0))
         if value in ("0", "1") and role == "input":
-            return f"held at {value} by case analysis in functional mode"
+            return f"held at {value} by case analysis in {MODE_NAMES[mode]}"
         if value in ("0", "1"):
             return f"tied to {value} inside the block"
         if pins == 0:
@@ -320,6 +354,8 @@ def compare(corner, block, model, report):
 
     for side, tables in (("block", block), ("model", model)):
         for warning in tables["warnings"]:
+            if allowed_message(warning.strip(), mode, side):
+                continue
             failures.append(f"{corner}: SDC warning in the {side} session: {warning}")
     return rows, failures
 
@@ -355,12 +391,53 @@ def summarize(corner, rows, failures):
               f"block {worst[4]:.4f} model {worst[5]:.4f}")
 
 
+def check_corner(mode, corner, sdc, args):
+    name = stem(mode, corner)
+    title = corner if mode == "func" else f"{mode} {corner}"
+    report = []
+    try:
+        loads = table_midpoints(args.models / f"fanbeam_{name}.lib")
+        check_library(args.models / f"fanbeam_{name}.lib", f"fanbeam_{name}")
+        check_library(args.models / f"fanbeam_{name}_min.lib", f"fanbeam_{name}_min")
+        tables = {}
+        messages = []
+        for side in ("block", "model"):
+            table = args.work / f"{side}_{name}.tsv"
+            log = args.work / f"{side}_{name}.log"
+            seconds = run_session(side, mode, corner, sdc, args, table, log, loads)
+            print(f"{side} session at {title}: {seconds:.1f} s")
+            allowed, unknown = read_log(log, mode, side)
+            messages += [f"{title}: {side} session message neither parsed nor allowed: {line}"
+                         for line in unknown]
+            for label, _, _, _, reason in ALLOWED_MESSAGES:
+                if allowed[label]:
+                    print(f"  allowed: {allowed[label]} x {label}, {reason}")
+            tables[side] = read_table(table)
+        rows, found = compare(title, mode, tables["block"], tables["model"], report)
+        found = messages + found
+        if not rows:
+            found.append(f"{title}: no arc compared")
+        for load in loads:
+            if not any(row[0] == "interpolation" and row[7] == load for row in rows):
+                found.append(f"{title}: no arrival compared at {load * 1000:g} fF")
+        summarize(title, rows, found)
+        held = tables["block"]["held"]
+        print("  set aside from the SDC: " + ", ".join(f"{count} {command}" for command, count in held.items() if count))
+        if report:
+            print("  ports without a compared arc:")
+            print("\n".join(report))
+        return found
+    except CheckError as error:
+        return [str(error)]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--models", type=Path, required=True,
-                        help="folder of fanbeam_<corner>.lib and fanbeam_<corner>_min.lib")
+                        help="folder of fanbeam_<corner>.lib, fanbeam_shift_<corner>.lib and their _min.lib")
     parser.add_argument("--flow", type=Path, default=ROOT / "build" / "flow", help="final.v and the corner SPEFs")
-    parser.add_argument("--sdc", type=Path, required=True, help="constraints the models were written with")
+    parser.add_argument("--sdc", type=Path, required=True, help="constraints the func models were written with")
+    parser.add_argument("--shift-sdc", type=Path, help="constraints the shift models were written with")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"], choices=list(SPEF_NAMES))
     parser.add_argument("--threads", type=int, default=4)
@@ -371,50 +448,26 @@ def main():
 
     started = time.time()
     failures = []
-    for corner in args.corners:
-        report = []
-        try:
-            loads = table_midpoints(args.models / f"fanbeam_{corner}.lib")
-            tables = {}
-            messages = []
-            for side in ("block", "model"):
-                table = args.work / f"{side}_{corner}.tsv"
-                log = args.work / f"{side}_{corner}.log"
-                seconds = run_session(side, corner, args, table, log, loads)
-                print(f"{side} session at {corner}: {seconds:.1f} s")
-                allowed, unknown = read_log(log)
-                messages += [f"{corner}: {side} session message neither parsed nor allowed: {line}"
-                             for line in unknown]
-                for label, _, reason in ALLOWED_MESSAGES:
-                    if allowed[label]:
-                        print(f"  allowed: {allowed[label]} x {label}, {reason}")
-                tables[side] = read_table(table)
-            rows, found = compare(corner, tables["block"], tables["model"], report)
-            found = messages + found
-            if not rows:
-                found.append(f"{corner}: no arc compared")
-            for load in loads:
-                if not any(row[0] == "interpolation" and row[7] == load for row in rows):
-                    found.append(f"{corner}: no arrival compared at {load * 1000:g} fF")
-            summarize(corner, rows, found)
-            held = tables["block"]["held"]
-            print("  set aside from the SDC: " + ", ".join(f"{count} {name}" for name, count in held.items() if count))
-            if report:
-                print("  ports without a compared arc:")
-                print("\n".join(report))
-            failures.extend(found)
-        except CheckError as error:
-            failures.append(str(error))
+    modes = {"func": args.sdc}
+    if args.shift_sdc:
+        modes["shift"] = args.shift_sdc
+    elif list(args.models.glob("fanbeam_shift_*.lib")):
+        failures.append(f"{args.models} holds shift models, and without --shift-sdc none of them is compared")
+
+    for mode, sdc in modes.items():
+        for corner in args.corners:
+            failures.extend(check_corner(mode, corner, sdc, args))
 
     for failure in failures[:60]:
         print(f"FAIL  {failure}")
     if len(failures) > 60:
         print(f"FAIL  ... and {len(failures) - 60} more")
     elapsed = time.time() - started
+    scope = f"{' and '.join(modes)} models at {' '.join(args.corners)}"
     if failures:
-        print(f"check_models: FAIL, {len(failures)} findings at {' '.join(args.corners)} in {elapsed:.0f} s")
+        print(f"check_models: FAIL, {len(failures)} findings, {scope} in {elapsed:.0f} s")
         return 1
-    print(f"check_models: PASS at {' '.join(args.corners)} in {elapsed:.0f} s")
+    print(f"check_models: PASS, {scope} in {elapsed:.0f} s")
     return 0
 
 

@@ -3,7 +3,8 @@
 # ==============================================================================
 # sta -no_init -exit scripts/check_models.tcl, one side and corner a session,
 # as scripts/check_models.py runs it. Environment: CHECK_SIDE (block or model),
-# CHECK_CORNER, CHECK_SDC, CHECK_TABLE (output), CHECK_THREADS; for the block
+# CHECK_MODE (func or shift), CHECK_CORNER, CHECK_SDC (constraints of that
+# mode), CHECK_TABLE (output), CHECK_THREADS; for the block
 # CHECK_NETLIST, CHECK_SPEF, PLATFORM_DIR and PDK_ROOT; for the model
 # CHECK_MODEL (max), CHECK_MIN_MODEL and CHECK_WRAPPER (Verilog written here).
 # CHECK_LOADS (pF) are the output loads between the model's table points.
@@ -38,6 +39,7 @@ proc readable {file} {
 }
 
 set side   [setting CHECK_SIDE]
+set mode   [setting CHECK_MODE]
 set corner [setting CHECK_CORNER]
 set sdc    [readable [setting CHECK_SDC]]
 set table  [setting CHECK_TABLE]
@@ -51,6 +53,9 @@ if {![dict exists $views $corner]} {
   fail "CHECK_CORNER is $corner, not one of [dict keys $views]"
 }
 lassign [dict get $views $corner] cell_view sram_view
+if {$mode ni {func shift}} {
+  fail "CHECK_MODE is $mode, not func or shift"
+}
 
 # ------------------------------------------------------------------------------
 # Block: final netlist, the corner's views and parasitics
@@ -179,7 +184,7 @@ foreach command $held_commands {
   }
 }
 
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 sta::redirect_string_begin
 set read_error [catch {read_sdc $sdc} message]

@@ -1,18 +1,19 @@
 # ==============================================================================
-# write_model.tcl: functional Liberty timing model of one corner
+# write_model.tcl: Liberty timing model of one mode and corner
 # ==============================================================================
 # sta -no_init -exit scripts/write_model.tcl with MODEL_NETLIST, or
 # openroad -no_init -exit scripts/write_model.tcl with MODEL_DATABASE instead.
-# Environment: MODEL_CORNER (slow, typ or fast), MODEL_SPEF, MODEL_SDC,
-# MODEL_LIB and MODEL_MIN_LIB (outputs), PLATFORM_DIR and PDK_ROOT, and
-# MODEL_THREADS (4) and MODEL_LOADS (pF).
+# Environment: MODEL_MODE (func or shift), MODEL_CORNER (slow, typ or fast),
+# MODEL_SPEF, MODEL_SDC, MODEL_LIB and MODEL_MIN_LIB (outputs), PLATFORM_DIR
+# and PDK_ROOT, and MODEL_THREADS (4) and MODEL_LOADS (pF).
 
 set started [clock milliseconds]
 
 set usage "usage: MODEL_NETLIST=final.v (sta) or MODEL_DATABASE=final.odb (openroad),
-  MODEL_CORNER=slow|typ|fast, MODEL_SPEF=parasitics of that corner
-  (final_slow.spef, final.spef, final_fast.spef), MODEL_SDC=functional
-  constraints without set_driving_cell, MODEL_LIB=output Liberty for max
+  optional MODEL_MODE=func|shift (default func), MODEL_CORNER=slow|typ|fast,
+  MODEL_SPEF=parasitics of that corner (final_slow.spef, final.spef,
+  final_fast.spef), MODEL_SDC=constraints of that mode (func.sdc or
+  shift.sdc) without set_driving_cell, MODEL_LIB=output Liberty for max
   and setup, optional MODEL_MIN_LIB (default <MODEL_LIB>_min.lib) for min,
   PLATFORM_DIR, PDK_ROOT, optional MODEL_THREADS (default 4) and MODEL_LOADS
   (output loads of the clock-to-output tables, pF)"
@@ -31,8 +32,16 @@ proc fail {message} {
 }
 
 # ------------------------------------------------------------------------------
-# Corner
+# Mode and corner
 # ------------------------------------------------------------------------------
+
+set mode func
+if {[info exists ::env(MODEL_MODE)] && $::env(MODEL_MODE) ne ""} {
+  set mode $::env(MODEL_MODE)
+}
+if {$mode ni {func shift}} {
+  fail "MODEL_MODE is $mode, not func or shift\n$usage"
+}
 
 # Exactly one corner is loaded. With several, the fast view takes the slow
 # clock-to-output and hides hold misses at the chip level.
@@ -46,6 +55,12 @@ if {![dict exists $views $corner]} {
   fail "MODEL_CORNER is $corner, not one of [dict keys $views]\n$usage"
 }
 lassign [dict get $views $corner] cell_view sram_view
+
+# The func libraries keep the names that release 1.1 delivered.
+set library fanbeam_$corner
+if {$mode ne "func"} {
+  set library fanbeam_${mode}_$corner
+}
 
 set platform_dir [setting PLATFORM_DIR]
 set sram_dir     [setting PDK_ROOT]/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -135,7 +150,7 @@ proc read_parasitics {} {
 read_parasitics
 
 # ------------------------------------------------------------------------------
-# Functional constraints
+# Constraints of the mode
 # ------------------------------------------------------------------------------
 
 # A driving cell on the inputs would be counted into every arc of the model,
@@ -147,10 +162,10 @@ if {[regexp -line {^\s*set_driving_cell\M} $text]} {
   fail "$sdc sets a driving cell; remove it for the model"
 }
 
-# Sign-off's functional reading, with test_mode and scan_en held at 0. The
-# parasitics are read first, so that the port delays' reference pins are
-# chosen on extracted clock arrivals.
-set ::env(SIGNOFF_MODE) func
+# Sign-off's reading of the mode, which holds test_mode and scan_en at 0 in
+# func and at 1 in shift. The parasitics are read first, so that the port
+# delays' reference pins are chosen on extracted clock arrivals.
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -170,7 +185,7 @@ read_parasitics
 # arcs are taken from the clock port edge, without the SDC's reference pins.
 file mkdir [file dirname $output]
 set tool_model [file rootname $output]_tool.lib
-write_timing_model -library_name fanbeam_$corner -cell_name fanbeam $tool_model
+write_timing_model -library_name $library -cell_name fanbeam $tool_model
 if {![file exists $tool_model] || [file size $tool_model] == 0} {
   fail "no model written to $tool_model"
 }
@@ -197,17 +212,21 @@ set arcs [measure_output_arcs $loads read_parasitics]
 
 # write_timing_model turns an input bounded only by a path delay exception
 # into a check against the clock port, as for rst_n with its set_max_delay.
-# Every setup, hold, recovery and removal arc must match a check that the
-# block times from the input's own delay to a register of the same clock, or
+# Every setup, hold, recovery and removal arc must match a clocked check that
+# the block times from the input's own delay to a register of that clock, or
 # it is removed, so that the chip keeps the input's own bound. The SDC's
 # delays stay, since OpenSTA can't replace a delay with a reference pin.
+#
+# The input's delay may refer to the other clock. In shift, clk and hclk come
+# from one tester edge, and scan_in[3] starts its chain at an hclk flop with a
+# delay from clk; its arcs to hclk are real checks and stay. In func every
+# path between the two clocks is a path delay or false, and none counts.
 set timed {}
 foreach port [all_inputs -no_clocks] {
   foreach end [find_timing_paths -from $port -path_delay min_max -group_path_count 50 -endpoint_path_count 1] {
     set start_clock [get_property $end startpoint_clock]
     set end_clock [get_property $end endpoint_clock]
-    if {[$end is_path_delay] || [$end is_output_delay] || $start_clock in {NULL {}}
-        || $end_clock in {NULL {}} || [get_full_name $start_clock] ne [get_full_name $end_clock]} {
+    if {[$end is_path_delay] || [$end is_output_delay] || $start_clock in {NULL {}} || $end_clock in {NULL {}}} {
       continue
     }
     foreach source [get_property $end_clock sources] {
@@ -260,11 +279,11 @@ set handle [open $tool_model w]
 puts -nonewline $handle $text
 close $handle
 foreach arc $removed {
-  puts "model $corner: removed $arc, which the block does not time against that clock"
+  puts "model $mode $corner: removed $arc, which the block does not time against that clock"
 }
 
 write_output_arcs $tool_model $output $min_output $arcs $loads
 file delete $tool_model
 
-puts [format "model %s: %s and %s, %d outputs, in %.1f s" $corner $output $min_output \
+puts [format "model %s %s: %s and %s, %d outputs, in %.1f s" $mode $corner $output $min_output \
   [dict size $arcs] [expr {([clock milliseconds] - $started) / 1000.0}]]
