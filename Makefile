@@ -299,7 +299,7 @@ eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/eco_bench
 
 # The test command of the README.
-ci: model bench coverage mutants check-latency eco-bench eco-fault-locked flow-ci early
+ci: model bench coverage mutants check-latency eco-bench eco-fault-locked metal-bench metal-fault-locked flow-ci early
 
 # ==============================================================================
 # Hand-off views
@@ -316,9 +316,9 @@ SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/$(SIGNOFF_NAME)/parasitics
 HANDOFF_CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # The SPEFs are sign-off's own extraction, and the SDCs take their reference
-# pins from it, so the views follow a sign-off run. The timing models are
-# written one corner in each session, from sign-off's reading of the func
-# constraints without driving cells, and read the flow's extraction, which equals
+# pins from it, so the views follow a sign-off run. The timing models of each
+# mode are written one corner in each session, from sign-off's reading of the
+# mode's constraints without driving cells, and read the flow's extraction, which equals
 # sign-off's but for the hierarchy divider that OpenSTA's netlist reader
 # needs.
 handoff: final
@@ -341,6 +341,14 @@ handoff: final
 	    MODEL_MIN_LIB=$(HANDOFF_DIR)/fanbeam_$${corner}_min.lib MODEL_THREADS=$(THREADS) \
 	    sta -no_init -exit scripts/write_model.tcl || exit 1 ; \
 	done
+	grep -v '^set_driving_cell' constraints/shift.sdc > $(BUILD_DIR)/handoff_work/model_shift.sdc
+	for corner in slow typ fast ; do \
+	  spef=$(FLOW_DIR)/final_$$corner.spef ; test $$corner != typ || spef=$(FLOW_DIR)/final.spef ; \
+	  MODEL_MODE=shift MODEL_NETLIST=$(FINAL_NETLIST) MODEL_CORNER=$$corner MODEL_SPEF=$$spef \
+	    MODEL_SDC=$(BUILD_DIR)/handoff_work/model_shift.sdc MODEL_LIB=$(HANDOFF_DIR)/fanbeam_shift_$$corner.lib \
+	    MODEL_MIN_LIB=$(HANDOFF_DIR)/fanbeam_shift_$${corner}_min.lib MODEL_THREADS=$(THREADS) \
+	    sta -no_init -exit scripts/write_model.tcl || exit 1 ; \
+	done
 	CLOCK_DATABASE=$(FINAL_DB) CLOCK_PARASITICS=$(SIGNOFF_PARASITICS) CLOCK_LIBERTY=$(SIGNOFF_LIBERTY) \
 	  CLOCK_REPORT=$(SIGNOFF_OUT)/$(SIGNOFF_NAME)/report.json openroad -no_init -exit scripts/clock_arrivals.tcl \
 	  | tee $(HANDOFF_DIR)/clock_arrivals.txt
@@ -359,7 +367,8 @@ check-pins:
 
 check-models:
 	$(PYTHON) scripts/check_models.py --models $(HANDOFF_DIR) --flow $(FLOW_DIR) \
-	  --sdc $(BUILD_DIR)/handoff_work/model.sdc --work $(BUILD_DIR)/check_models --threads 4 \
+	  --sdc $(BUILD_DIR)/handoff_work/model.sdc --shift-sdc $(BUILD_DIR)/handoff_work/model_shift.sdc \
+	  --work $(BUILD_DIR)/check_models --threads 4 \
 	  | tee $(FLOW_DIR)/reports/check_models.txt
 
 # Flow against sign-off at the same endpoints, and sign-off's worst endpoints
@@ -397,10 +406,11 @@ ECO_SETTINGS  = FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json FLOORPLAN_DB=$(
                 SCAN_REPORT=$(ECO_FLOW)/reports/e2_route.rpt SIGNOFF_NAME=fanbeam_eco \
                 SIGNOFF_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib -o $(ECO_FLOW)/final.stamp
 
-# Release 1.0 as released, and beside it the ECO's build, checks, sign-off
-# and hand-off views. The two branches share no file but 1.0's final
-# database, which both only read, and each writes its log and its open and
-# failed checks to a folder of its own; the logs are printed in turn at the
+# Release 1.0 as released, and beside it the two ECOs' builds, checks and
+# sign-off, with the hand-off views of the last. The 1.1 branch starts the 1.2
+# branch once 1.1's final database is built, since 1.2 starts from it. The
+# branches only read each other's files, and each writes its log and its open
+# and failed checks to a file of its own; the logs are printed in turn at the
 # end.
 BRANCH_DIR := $(BUILD_DIR)/signoff_branches
 ECO_START_CHECKS := check-eco-start eco-fault-locked
@@ -418,21 +428,32 @@ signoff: final
 	  result=$(BRANCH_DIR)/release ; settings="" ; label="" ; own $(OWN_CHECKS) ; \
 	  signoff run $(SIGNOFF_CONFIG) -j 5 $(SIGNOFF_FLAGS) || echo "signoff" >> $$result.failed ; \
 	} ; \
+	metal () { \
+	  result=$(BRANCH_DIR)/metal ; \
+	  if ! $(MAKE) --no-print-directory metal-final ; then echo "metal:build" >> $$result.failed ; return ; fi ; \
+	  settings="$(METAL_SETTINGS)" ; label="metal:" ; own $(OWN_CHECKS) ; \
+	  settings="" ; own $(METAL_START_CHECKS) ; \
+	  signoff run $(METAL_CONFIG) -j 6 $(SIGNOFF_FLAGS) || echo "metal:signoff" >> $$result.failed ; \
+	  settings="$(METAL_SETTINGS)" ; \
+	  if $(MAKE) --no-print-directory $(METAL_SETTINGS) handoff ; then own $(HANDOFF_CHECKS) check-abstract-change ; \
+	  else echo "metal:handoff" >> $$result.failed ; fi ; \
+	} ; \
 	eco () { \
 	  result=$(BRANCH_DIR)/eco ; \
-	  if ! $(MAKE) --no-print-directory eco-final ; then echo "eco:build" >> $$result.failed ; return ; fi ; \
+	  if ! $(MAKE) --no-print-directory eco-final ; then \
+	    echo "eco:build" >> $$result.failed ; echo "metal:build" >> $(BRANCH_DIR)/metal.failed ; return ; \
+	  fi ; \
+	  metal > $(BRANCH_DIR)/metal.log 2>&1 & \
 	  settings="$(ECO_SETTINGS)" ; label="eco:" ; own $(OWN_CHECKS) ; \
 	  settings="" ; own $(ECO_START_CHECKS) ; \
-	  signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) || echo "eco:signoff" >> $$result.failed ; \
-	  settings="$(ECO_SETTINGS)" ; \
-	  if $(MAKE) --no-print-directory $(ECO_SETTINGS) handoff ; then own $(HANDOFF_CHECKS) ; \
-	  else echo "eco:handoff" >> $$result.failed ; fi ; \
+	  signoff run $(ECO_CONFIG) -j 5 $(SIGNOFF_FLAGS) || echo "eco:signoff" >> $$result.failed ; \
+	  wait ; \
 	} ; \
 	release > $(BRANCH_DIR)/release.log 2>&1 & \
 	eco > $(BRANCH_DIR)/eco.log 2>&1 & \
 	wait ; \
-	for branch in release eco ; do \
-	  echo "==== $$branch branch" ; cat $(BRANCH_DIR)/$$branch.log ; \
+	for branch in release eco metal ; do \
+	  echo "==== $$branch branch" ; cat $(BRANCH_DIR)/$$branch.log 2>/dev/null || echo "no log" ; \
 	done ; \
 	opened=$$(cat $(BRANCH_DIR)/*.open 2>/dev/null | tr '\n' ' ' || true) ; \
 	failed=$$(cat $(BRANCH_DIR)/*.failed 2>/dev/null | tr '\n' ' ' || true) ; \
@@ -558,3 +579,140 @@ $(ECO_FLOW)/final.stamp: $(ECO_FLOW)/e3_timing2.stamp eco/final.tcl flow/spef.tc
 endif
 
 eco-final: $(ECO_FLOW)/final.stamp
+
+# ==============================================================================
+# Release 1.2 metal ECO
+# ==============================================================================
+
+.PHONY: metal-src metal-synth metal-edit metal-route metal-final check-metal-start metal-fault-locked \
+        metal-bench check-held-wires check-abstract-change handoff-eco
+
+# The metal ECO starts from release 1.1's final database. Its RTL and bench
+# are copies with 1.1's patches and its own, and its stages run in a folder
+# of their own.
+METAL_DIR      := $(BUILD_DIR)/metal
+METAL_SRC      := $(METAL_DIR)/src
+METAL_FLOW     := $(METAL_DIR)/flow
+METAL_PATCHES  := $(ECO_PATCHES) eco/metal/rtl.patch
+METAL_PLATFORM := $(METAL_FLOW)/platform/ihp-sg13g2
+METAL_CONFIG   := signoff/fanbeam_metal.toml
+METAL_ENV      := env FLOW_DIR=$(METAL_FLOW) PLATFORM_DIR=$(METAL_PLATFORM)
+METAL_LEFS     := $(METAL_PLATFORM)/lef/sg13g2_tech.lef $(METAL_PLATFORM)/lef/sg13g2_stdcell.lef \
+                  $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+# Release 1.1's final database as run 15 built it, from which the metal ECO
+# starts
+METAL_START_SHA256 := 53ff5b832272a79982719404260ed04603b4b56527ae9dcdc42e71345ea500da
+
+check-metal-start:
+	@found=$$(sha256sum $(ECO_FLOW)/final.odb | cut -d' ' -f1) ; \
+	if [ "$$found" = "$(METAL_START_SHA256)" ] ; then echo "PASS $(ECO_FLOW)/final.odb is release 1.1's (run 15)" ; \
+	else echo "FAIL $(ECO_FLOW)/final.odb has sha256 $$found, release 1.1's is $(METAL_START_SHA256)" ; exit 1 ; fi
+
+metal-src: $(METAL_SRC)/src.stamp
+
+$(METAL_SRC)/src.stamp: $(METAL_PATCHES) FORCE
+	@mkdir -p $(METAL_SRC)
+	$(STAMP) $@ -i $(METAL_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) -o $(METAL_SRC)/rtl/sequencer.sv -- bash -c ' \
+	  rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb && cp -r rtl tb $(METAL_SRC)/ && \
+	  for patch in $(METAL_PATCHES) ; do patch -p1 -s --batch --no-backup-if-mismatch -F 0 -d $(METAL_SRC) < $$patch || exit 1 ; done'
+
+# The metal ECO's patched RTL and 1.1's patched bench, as its sign-off reads them
+metal-bench: metal-src
+	signoff run $(METAL_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/metal_bench
+
+# The planted fault against the locked bench, whose outcome the run record
+# gives. The target fails only where the faults check cannot run.
+METAL_LOCKED := $(abspath $(BUILD_DIR))/metal_locked
+
+metal-fault-locked:
+	rm -rf $(METAL_LOCKED) && mkdir -p $(METAL_LOCKED)/project/build/metal/src
+	rsync -a --exclude /build --exclude /.git ./ $(METAL_LOCKED)/project/
+	cp -r rtl tb $(METAL_LOCKED)/project/build/metal/src/
+	for patch in eco/rtl.patch eco/metal/rtl.patch ; do \
+	  patch -p1 -s --batch --no-backup-if-mismatch -F 0 -d $(METAL_LOCKED)/project/build/metal/src < $$patch || exit 1 ; \
+	done
+	diff -r tb $(METAL_LOCKED)/project/build/metal/src/tb
+	cd $(METAL_LOCKED)/project && signoff run $(METAL_CONFIG) --only faults -j 4 --out $(METAL_LOCKED)/signoff \
+	  > $(METAL_LOCKED)/faults.log 2>&1 && echo "exit 0" >> $(METAL_LOCKED)/faults.log || echo "exit $$?" >> $(METAL_LOCKED)/faults.log
+	cat $(METAL_LOCKED)/faults.log
+	@if grep -q "^exit 0$$" $(METAL_LOCKED)/faults.log ; then echo "PASS the locked bench also catches the planted fault" ; \
+	elif grep -q "^exit 1$$" $(METAL_LOCKED)/faults.log && grep -q "fail late_request_clear: no item of bench went from pass to fail" $(METAL_LOCKED)/faults.log ; \
+	  then echo "PASS the locked bench does not catch the planted fault" ; \
+	else echo "FAIL the faults check on the locked bench did not run to a verdict" ; exit 1 ; fi
+
+metal-synth: metal-src
+	$(MAKE) --no-print-directory FLOW_DIR=$(METAL_FLOW) DESIGN_JSON=eco/metal/design.json synth
+
+# The stage rules stand only where FLOW_DIR is the release's, since the
+# checks of the metal ECO's layout run with FLOW_DIR set to its folder.
+ifneq ($(FLOW_DIR),$(METAL_FLOW))
+
+# Connection edits on release 1.1's database
+$(METAL_FLOW)/m1_edit.stamp: $(ECO_FLOW)/final.stamp metal-synth eco/metal/rewire.py FORCE
+	@mkdir -p $(METAL_FLOW)/logs $(METAL_FLOW)/reports
+	$(STAMP) $@ -i $(ECO_FLOW)/final.odb eco/metal/rewire.py \
+	  -o $(METAL_FLOW)/m1_edit.odb $(METAL_FLOW)/m1_edit.def $(METAL_FLOW)/edits.txt -- bash -o pipefail -c ' \
+	  openroad -python -no_init -exit eco/metal/rewire.py --database $(ECO_FLOW)/final.odb \
+	    --output $(METAL_FLOW)/m1_edit.odb --def $(METAL_FLOW)/m1_edit.def --edits $(METAL_FLOW)/edits.txt \
+	    --report $(METAL_FLOW)/reports/m1_edit.rpt 2>&1 | tee $(METAL_FLOW)/logs/m1_edit.log'
+
+metal-edit: $(METAL_FLOW)/m1_edit.stamp
+
+# Changed nets routed in a scratch session and spliced back
+$(METAL_FLOW)/m2_route.stamp: $(METAL_FLOW)/m1_edit.stamp eco/metal/route.py eco/metal/wires.py FORCE
+	@mkdir -p $(METAL_FLOW)/route
+	$(STAMP) $@ -i $(METAL_FLOW)/m1_edit.odb $(METAL_FLOW)/m1_edit.def $(METAL_FLOW)/edits.txt \
+	  eco/metal/route.py eco/metal/wires.py $(METAL_LEFS) -o $(METAL_FLOW)/m2_route.odb -- bash -o pipefail -c ' \
+	  openroad -python -no_init -exit eco/metal/route.py --def $(METAL_FLOW)/m1_edit.def --lef $(METAL_LEFS) \
+	    --edits $(METAL_FLOW)/edits.txt --start $(METAL_FLOW)/m1_edit.odb --output $(METAL_FLOW)/m2_route.odb \
+	    --work $(METAL_FLOW)/route --report $(METAL_FLOW)/reports/m2_route.rpt --threads $(ROUTE_THREADS) \
+	    2>&1 | tee $(METAL_FLOW)/logs/m2_route.log'
+
+metal-route: $(METAL_FLOW)/m2_route.stamp
+
+$(METAL_FLOW)/final.stamp: $(METAL_FLOW)/m2_route.stamp eco/metal/final.tcl flow/spef.tcl $(STAGE_INPUTS) FORCE
+	$(STAMP) $@ -i $(METAL_FLOW)/m2_route.odb eco/metal/final.tcl flow/spef.tcl $(STAGE_INPUTS) \
+	  -o $(METAL_FLOW)/final.odb $(METAL_FLOW)/final.gds $(METAL_FLOW)/final.v $(METAL_FLOW)/final.spef \
+	  $(METAL_FLOW)/final_slow.spef $(METAL_FLOW)/final_fast.spef -- \
+	  $(METAL_ENV) $(OPENROAD) -log $(METAL_FLOW)/logs/final.log eco/metal/final.tcl
+
+# Reference netlist of the equivalence check: 1.1's synthesis with the
+# modules that the metal patch changes from the synthesis of 1.2's RTL
+$(METAL_FLOW)/reference.stamp: $(ECO_FLOW)/final.stamp metal-synth eco/metal/reference.py eco/metal/rtl.patch FORCE
+	$(STAMP) $@ -i $(ECO_FLOW)/1_synth.v $(METAL_FLOW)/1_synth.v eco/metal/reference.py eco/metal/rtl.patch \
+	  -o $(METAL_FLOW)/reference.v -- $(PYTHON) eco/metal/reference.py --base $(ECO_FLOW)/1_synth.v \
+	  --patched $(METAL_FLOW)/1_synth.v --patch eco/metal/rtl.patch --output $(METAL_FLOW)/reference.v
+
+endif
+
+metal-final: $(METAL_FLOW)/final.stamp $(METAL_FLOW)/reference.stamp
+
+# Settings that point the checks and the views at the metal ECO's layout
+METAL_SETTINGS = FLOW_DIR=$(METAL_FLOW) DESIGN_JSON=eco/metal/design.json FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb \
+                 SCAN_REPORT=$(ECO_FLOW)/reports/e2_route.rpt SIGNOFF_NAME=fanbeam_metal \
+                 SIGNOFF_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib -o $(METAL_FLOW)/final.stamp
+
+METAL_START_CHECKS := check-metal-start metal-fault-locked check-held-wires
+
+# Every net that no edit names keeps its pins and wiring, clock nets included
+check-held-wires:
+	$(PYTHON) scripts/check_held_wires.py --start $(ECO_FLOW)/final.def --final $(METAL_FLOW)/final.def \
+	  --edits $(METAL_FLOW)/edits.txt | tee $(METAL_DIR)/check_held_wires.txt
+
+# The abstract of 1.1's layout, written as the views write it, against that
+# of 1.2, which the chip keeps
+ABSTRACT_ECO := $(METAL_DIR)/abstract_eco
+
+check-abstract-change:
+	rm -rf $(ABSTRACT_ECO) && mkdir -p $(ABSTRACT_ECO)
+	FLOW_DIR=$(ECO_FLOW) HANDOFF_DIR=$(ABSTRACT_ECO) openroad -no_init -exit -log $(ABSTRACT_ECO)/handoff.log flow/handoff.tcl
+	openroad -python -no_init -exit scripts/antenna_lef.py --lef $(ABSTRACT_ECO)/fanbeam.lef \
+	  --database $(ECO_FLOW)/final.odb --output $(ABSTRACT_ECO)/fanbeam.lef
+	diff $(ABSTRACT_ECO)/fanbeam.lef $(HANDOFF_DIR)/fanbeam.lef \
+	  && echo "PASS the abstract of 1.2 equals that of 1.1 line for line"
+
+# Release 1.1's views, from its layout and its sign-off run
+handoff-eco:
+	$(MAKE) --no-print-directory $(ECO_SETTINGS) HANDOFF_DIR=$(BUILD_DIR)/handoff_eco handoff
