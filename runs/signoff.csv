@@ -27,3 +27,17 @@ fanbeam_eco,setup_slack_ns,0.050402
 fanbeam_eco,synth_cells,86089
 fanbeam_eco,timed_endpoints,43240
 fanbeam_eco,wire_length_um,4.78799e+06
+fanbeam_metal,bench_cycles_per_view,1024
+fanbeam_metal,cell_area_um2,1.41585e+06
+fanbeam_metal,core_area_um2,3.9496e+06
+fanbeam_metal,die_area_um2,4.07405e+06
+fanbeam_metal,excepted_endpoints,4737
+fanbeam_metal,exceptions,12
+fanbeam_metal,hold_slack_ns,0.030493
+fanbeam_metal,max_delays_ns,8
+fanbeam_metal,period_ns,8.333
+fanbeam_metal,power_mw,75.2744
+fanbeam_metal,setup_slack_ns,0.052919
+fanbeam_metal,synth_cells,86093
+fanbeam_metal,timed_endpoints,43240
+fanbeam_metal,wire_length_um,4.78974e+06
