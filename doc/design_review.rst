@@ -94,3 +94,31 @@ RE-5   The release run's record check needs the    serious   The record is renew
        one session                                           run from an empty build folder; ``make signoff``    ``record`` checks passed for 1.0 and the ECO
                                                              runs 1.0 and the ECO side by side
 =====  ==========================================  ========  ==================================================  ==============================================  ========
+
+3. Release 1.2
+==============
+
+The plan of release 1.2 (a metal-only ECO on release 1.1's layout that
+makes ``win_valid`` a register output again) was reviewed against the
+requirements, the plan and the released project by working back-to-back
+requests, an empty window, a request taken in the cycle in which it
+rises, ``win_ready`` held high and a core reset mid-request through the
+rewired request flop. The following table gives each finding, the fix and
+what covers it. The status column gives the state in the working run of
+1.2 (run 16) until a release run of 1.2 has passed.
+
+=====  ==========================================  ========  ==================================================  ==============================================  ========
+ID     Failing case                                Severity  Fix                                                 Covered by                                      Status
+=====  ==========================================  ========  ==================================================  ==============================================  ========
+RM-1   A 6.3 ns port entry for ``win_valid``       serious   The 6.3 ns is set by a margin SDC in the slow       Sign-off ``slack`` and ``sdc`` of               passes
+       binds at every corner, moves the fast                 corner's session only, branching on the corner      ``fanbeam_metal``; ``check-handoff-sdc`` on
+       corner's worst setup slack and fails the              that sign-off names; no port entry                  1.2's views
+       hand-off SDC check
+RM-2   No recorded hash of 1.1's final database,   minor     ``check-metal-start`` holds the rebuilt database    ``check-metal-start`` in ``make signoff``       passes
+       so the start check compares a rebuild                 to the sha256 of run 15's own build folder
+       with nothing
+RM-3   The router moves clock trunks and           minor     Changed nets are routed in a scratch session in     ``check-held-wires`` (every other net, 2,189    passes
+       neighbouring wires, which ``clock_tree``              which every other net is special wiring, and        clock nets among them, keeps its pins and
+       does not compare                                      spliced back                                        wiring); clock arrivals in the integration
+                                                                                                                 notes, section 11
+=====  ==========================================  ========  ==================================================  ==============================================  ========

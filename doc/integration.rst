@@ -90,7 +90,11 @@ leaves only 0.10 ns at the slow corner (-0.0015 ns with the kit's current
 cell views), so the acquisition buffer must drive it within its 3.3 ns. From
 release 1.1 ``win_ready`` meets only the handshake gate before a register
 and keeps 2.70 ns beyond its 3.3 ns budget at the slow corner (run 15,
-the release run of 1.1).
+the release run of 1.1). In release 1.2 it also reaches the request
+register's own next-state gates, and keeps 2.13 ns beyond its budget.
+``win_valid`` comes from the request register again, through two inverters
+and the port buffer, and has 3.15 ns of setup slack on its 3.3 ns output
+budget at the slow corner, where release 1.1 had 0.84 ns (section 11).
 
 Paths between ``clk`` and ``hclk`` are bounded by 8.0 ns without clock
 latency and have no hold check. Only the register bridge crosses, through
@@ -116,11 +120,11 @@ against the mean.
 Corner     Clock  Registers     Min    Mean   Max
 =========  =====  ============  =====  =====  =====
 slow       clk    all (9,246)   1.842  1.985  2.123
-slow       clk    ports (345)   1.870  1.993  2.114
+slow       clk    ports (345)   1.870  1.993  2.115
 slow       hclk   all (117)     0.681  0.695  0.708
 slow       hclk   ports (94)    0.681  0.696  0.708
 typical    clk    all (9,246)   1.144  1.237  1.339
-typical    clk    ports (345)   1.165  1.255  1.332
+typical    clk    ports (345)   1.165  1.255  1.333
 typical    hclk   all (117)     0.428  0.437  0.446
 typical    hclk   ports (94)    0.428  0.437  0.444
 fast       clk    all (9,246)   0.735  0.810  0.892
@@ -129,10 +133,11 @@ fast       hclk   all (117)     0.288  0.294  0.299
 fast       hclk   ports (94)    0.288  0.294  0.299
 =========  =====  ============  =====  =====  =====
 
-The figures are release 1.1's, from its release run (run 15). The counts
-include the 13 clock pins of the SRAMs in ``clk``. The means equal
-sign-off's clock arrival figures and lie within 0.001 ns of release 1.0's
-(section 10). Release 1.0 had 9,244 ``clk`` registers and 395 ``clk``
+The figures are release 1.2's, from its working run (run 16). Release
+1.1's (run 15) differ only in the latest port register of ``clk``, by 0.001
+ns at the slow and typical corners. The counts include the 13 clock pins of
+the SRAMs in ``clk``. The means equal sign-off's clock arrival figures and
+lie within 0.001 ns of release 1.0's (sections 10 and 11). Release 1.0 had 9,244 ``clk`` registers and 395 ``clk``
 port registers, since the ECO changed which registers take ``win_ready``
 and launch ``win_valid``. ``make handoff`` writes the table
 again as clock_arrivals.txt, with the latest arrival at each corner.
@@ -212,13 +217,15 @@ fanbeam_func.sdc,                func and shift          ``check-handoff-sdc``
 fanbeam_shift.sdc
 fanbeam_<corner>.lib,            func at slow, typical,  ``check-models``
 fanbeam_<corner>_min.lib         fast
+fanbeam_shift_<corner>.lib,      shift at slow,          ``check-models``
+fanbeam_shift_<corner>_min.lib   typical, fast
 pins.rst, clock_arrivals.txt     notes                   ``check-pins``
 celllist/                        cell list               ``check-cells``
 ===============================  ======================  ===================
 
 The SPEFs are the files that sign-off extracted. The SDCs stand alone,
 with every exception's reason as a comment, and reproduce sign-off's slack
-in every mode at every corner. The timing models are written from the func
+in every mode at every corner. The timing models are written for each
 mode, one corner per session. ``write_timing_model`` writes only a
 maximum clock-to-output figure, so the output arcs are measured on the
 block at five loads from 5 to 200 fF and written as tables of the load. The
@@ -231,11 +238,18 @@ asynchronous input, so the models of release 1.1 carry only its pin
 capacitance and no timing arc (release 1.0's carry a setup arc to ``clk``
 that counts the clock latency), and the chip must bound it as the block
 does, by a maximum delay of 8.0 ns from the pin to every register it
-reaches, without clock latency (section 3). No model of
-the shift mode is delivered, because the two clocks share one tester edge
-there and the chains' timing to the pads depends on the chip's scan routing,
-so chip-level shift timing uses the netlist, the SPEF and
-fanbeam_shift.sdc.
+reaches, without clock latency (section 3).
+
+From release 1.2 a model of the shift mode is delivered too, written from
+fanbeam_shift.sdc with both test pins held high. Its library is named
+``fanbeam_shift_<corner>``, and its arcs are those that the block times in
+shift: ``scan_in[3]`` starts its chain at an ``hclk`` flop and has its
+setup and hold arcs to ``hclk``, every other scan input to ``clk``. The
+cells check D and the scan input alike, so its arcs lie within 0.4 ps of
+the func model's, and what makes shift differ (the 50 ns period, the two
+clocks on one tester edge, the 1.5 ns setup uncertainty) is in the chip's
+shift constraints. ``check-models`` compares it with the block's own shift
+timing at every corner, as it does the func model.
 
 The models are written with the kit's standard-cell Liberty (revision
 0.1.4), which release 1.1's sign-off reads too. Release 1.0 is signed off
@@ -314,3 +328,63 @@ handshake (specification, section 4.2), one gate after two registers, so
 it leaves the block later in the cycle than in 1.0, where it came straight
 from a register. It keeps its place in the cycle: it still falls in the
 cycle after the handshake.
+
+11. Changes from 1.1
+====================
+
+Release 1.2 is a metal-only ECO on release 1.1's layout (specification,
+section 11): ``win_valid`` comes from the request register again. The
+masks of Metal1 to Metal5 and Via1 to Via4 change (nine masks), and every
+base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 stay as they were.
+The following table gives what the chip must read again and what stays,
+with the differences measured between 1.1's views from its release run
+(run 15) and 1.2's from the working run of 1.2 (run 16) by
+``scripts/compare_views.py``, ``check-abstract-change`` and sign-off.
+
+=============================  ==============  ==========================================================
+View or figure                 Chip            Measured change from 1.1
+=============================  ==============  ==========================================================
+Outline, signal pins           stay            none: 2,472.00 x 1,648.08 um, 251 pins with the same
+                                               direction, layer, shape and order
+Abstract (LEF)                 stays           none: equal to 1.1's line for line, antenna figures
+                                               included
+Base layers                    stay            the same 234,369 instances in the same places, fill
+                                               included (sign-off ``frozen``: no cell added, removed,
+                                               resized or moved)
+Clock insertion                stays           mean over all sinks within 0.00002 ns of 1.1's at every
+                                               corner (``clk`` slow +0.000018 ns), and within 0.0007 ns
+                                               of 1.0's; the clock nets keep their wiring
+GDS                            read again      new wiring of 17 nets on Metal1 to Metal5 and Via1 to
+                                               Via4; no shape on TopVia2 or TopMetal2
+Netlist                        read again      20 connection edits on 17 nets, 6 of them new; six spare
+                                               cells in use; five cells freed, one with its output
+                                               open; no instance added or removed
+SPEF, three corners            read again      new extraction; the 17 nets and the coupling of their
+                                               neighbours differ
+Timing models                  read again      ``win_valid`` clock-to-output -2.23 ns (slow), -1.21 ns
+                                               (typical), -0.68 ns (fast) in the maximum models;
+                                               ``win_ready`` setup +0.94, +0.54 and +0.34 ns and hold
+                                               -0.22, -0.13 and -0.07 ns; input capacitance at most
+                                               0.3 fF more; clock tree arcs unchanged. Shift-mode
+                                               models added (section 8)
+=============================  ==============  ==========================================================
+
+The following table gives ``win_valid``'s clock-to-output from ``clk`` at
+the SDC's 20 fF load, rising and falling edge, in the maximum and minimum
+models of each release.
+
+=========  ===============  ===============  ===============  ===============
+Corner     1.0 maximum      1.2 maximum      1.0 minimum      1.2 minimum
+=========  ===============  ===============  ===============  ===============
+slow       3.212 / 3.101    3.480 / 3.502    3.162 / 3.054    3.418 / 3.442
+typical    1.971 / 1.890    2.119 / 2.136    1.934 / 1.855    2.072 / 2.090
+fast       1.265 / 1.227    1.365 / 1.374    1.236 / 1.197    1.329 / 1.337
+=========  ===============  ===============  ===============  ===============
+
+In release 1.1 the same arcs were 5.706 / 5.589 ns (slow), 3.327 / 3.301 ns
+(typical) and 2.047 / 2.020 ns (fast) in the maximum models. 1.2's are
+0.27 to 0.40 ns later than 1.0's at the slow corner, since the request
+register sits 805 um from the west edge, where 1.0's ``win_valid``
+register sat 430 um from it. ``win_valid`` has 3.15 ns of setup slack on
+its 3.3 ns budget at the slow corner, against 3.46 ns in 1.0 and 0.84 ns in
+1.1.

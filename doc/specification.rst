@@ -278,6 +278,13 @@ fill and the filter, and hands the handshake itself to the linearizer as
 request registers (section 4.4). Both start in the cycle after the
 handshake (section 10).
 
+In release 1.2 ``win_valid`` is the request flop's own output again. The
+flop clears on the handshake itself (``win_valid`` and ``win_ready``) rather
+than on its registered copy, so ``win_valid`` still falls in the cycle after
+the handshake, and every port behaves as in release 1.1, cycle for cycle.
+The registered handshake still starts the fill, and the linearizer still
+registers ``req_start`` (section 11).
+
 4.3 Backprojection lanes and banks
 ----------------------------------
 
@@ -800,3 +807,106 @@ chain and on a clock leaf of fewer than eight sinks to pass the scan shift
 and clock fanout checks, and a metal-only patch that needs new state
 instead takes over a register that the fix frees, or waits for a
 base-layer revision.
+
+11. Release 1.2
+===============
+
+11.1 Reason
+-----------
+
+In release 1.1 ``win_valid`` is the request flop gated by the registered
+handshake. In the views of the release run of 1.1 (run 15) its
+clock-to-output is 2.50 ns later than release 1.0's at the slow corner, and
+its setup slack on the 3.3 ns output budget fell from +3.464 ns to +0.838
+ns, so the acquisition buffer's input budget rests on a gate and a route
+that release 1.0 did not have. The chip holds 1.1's base layers, so release
+1.2 changes metal and via layers only.
+
+Release 1.2 keeps at least 3.0 ns of setup slack at ``win_valid`` on its
+3.3 ns budget at the slow corner, and 1.0 ns at ``win_ready`` with the 4.3
+ns input delay of release 1.1. Its sign-off times ``win_valid`` with 6.3 ns
+of output delay in the slow corner's session only, from a margin SDC that
+reads the corner that sign-off names. A port entry in the sign-off
+configuration would bind at the fast corner too, where the worst setup
+slack would then differ from that of the hand-off constraints, which keep
+the 3.3 ns budget.
+
+11.2 Function
+-------------
+
+The RTL change is a patch after release 1.1's. The request flop drives
+``win_valid`` and clears on the handshake, so its next state is the
+window's non-empty flag in the request step, and otherwise its own value
+while ``win_ready`` is low. Throughput (1,024 cycles a view), pixel latency
+(13 cycles) and the acquisition budget of section 9.4 are those of release
+1.1, and release 1.1's patched bench is 1.2's bench, unchanged. Its planted
+fault is a request flop that still clears on the registered handshake, so
+that ``win_valid`` stays high for one cycle after the handshake. The
+bench's window-request monitor catches it, and so does the locked bench
+of release 1.0 (``make metal-fault-locked``).
+
+11.3 Method
+-----------
+
+The start is release 1.1's final database, which ``make`` rebuilds and a
+start check holds to the sha256 of run 15's build. A scripted stage finds
+every cell by query (the request flop and the registered handshake by
+register name, the port buffer from the port, the handshake gate from the
+handshake flop's input, the released next-state gate from the request
+flop's input) and makes explicit connection edits. Each new gate is a
+spare cell of section 10.3, taken off its group's tie, from the unused
+group of its kind nearest the cell that it serves.
+
+The request flop of release 1.1 sits 805 um from the west edge, against
+430 um for release 1.0's ``win_valid`` flop, and the handshake gate sits
+460 um west of it. Wired as they stand, with the flop driving the port
+buffer and the clear term taken from the handshake gate, the flow's timing
+of the trial route gave ``win_valid`` +2.654 ns on its budget and
+``win_ready`` +0.163 ns with its 4.3 ns input delay, both short of their
+targets. The patch therefore drives both long routes from spare cells and
+forms the clear term beside the flop:
+
+========================  ====================  ====================================================
+Spare cell                Kind, group           Function
+========================  ====================  ====================================================
+``sg13g2_inv_2``          a, 114                inverts the request beside the flop and drives the
+                                                route to the west edge, the handshake gate and the
+                                                hold term
+``sg13g2_inv_2``          a, 106                restores the request for the port buffer of
+                                                ``win_valid``
+``sg13g2_buf_2``          b, 96                 takes the request flop's scan path to the next flop
+                                                of its chain, 215 um east
+``sg13g2_buf_2``          b, 88                 drives the buffered ``win_ready`` to the flop
+``sg13g2_nor2_1``         a, 114                hold term: the request and not ``win_ready``, that
+                                                is the request cleared by the handshake
+``sg13g2_mux2_1``         b, 96                 next state: the request step's non-empty term in
+                                                that step, else the hold term
+========================  ====================  ====================================================
+
+``win_ready`` thus reaches the handshake gate and the request flop's own
+next-state gates before a flop. The OAI21 of group 96 is passed over,
+since its output pin lies under another net's Metal2 wire, which a metal
+patch must keep, and a trial route left a short on it. The released
+next-state gate and the gates that formed 1.1's ``win_valid`` (five cells)
+are freed and stay in place, with the last one's output open.
+
+Only the changed nets are routed, in a scratch session read from the DEF
+in which every other net, the clock nets included, is special wiring that
+the router keeps. A net that only loses a pin keeps its wiring less the
+branch to that pin. A net that gains a pin, a new net, and a spare group's
+tie net, which runs over the pins that the patch takes, are routed whole,
+and the new wiring is spliced into the start database. No cell is added,
+removed, resized or moved, and a check holds every net that no edit names
+to its pins and wiring of release 1.1, statement for statement
+(``check-held-wires``). The removed branches and the new routes touch
+Metal1 to Metal5 and Via1 to Via4, nine masks, and TopVia1, TopMetal1,
+TopVia2 and TopMetal2 stay as they were.
+
+The sign-off of run 16 reads +3.151 ns at ``win_valid`` on its 3.3 ns
+budget and +1.132 ns at ``win_ready`` with its 4.3 ns input delay, at the
+slow corner. Its equivalence check compares the layout with release 1.1's
+synthesis in which the sequencer, the only module that the patch changes,
+is taken from the synthesis of 1.2's RTL. The whole synthesis of 1.2's RTL
+packs the ramp filter's merged memory words into other flops than 1.1's
+did, so 281 of its registers differ from the layout's by name alone,
+while the filter's RTL is unchanged.

@@ -33,6 +33,9 @@ Run    Commit     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 15     d1cead4    1.1 release,      +0.050    0.000     +0.030     0         0      1,415,845   run15_release.rst
                   PASS (1.0 and
                   ECO)
+16     743279d    1.2 metal ECO,    +0.053    0.000     +0.030     n/a       0      1,415,845   run16_metal.rst
+                  sign-off, PASS,
+                  recorded
 =====  =========  ================  ========  ========  =========  ========  =====  ==========  ====================================
 
 Runs 1 and 3 ran on RTL that was not committed on its own. Run 1 had neither
@@ -59,6 +62,11 @@ working build folder, whose figures runs/signoff.csv holds under
 fanbeam_eco; it is not a release run. Run 15 is the release run of 1.1 from an empty
 build folder: release 1.0 and the ECO both signed off under the release
 bars, and the row gives the ECO's figures (release 1.0's equal run 11's).
+Run 16 gives release 1.2's metal ECO on the working build folder that run
+15 left, with its trial routes, and the sign-off whose figures
+runs/signoff.csv holds under fanbeam_metal; it is not a release run. The
+metal ECO routes only its changed nets, so no global-route overflow
+applies.
 Run 6's
 sign-off TNS was not kept when its build folder was lost; the flow's own
 nominal extraction read -527.967 ns there.
@@ -84,4 +92,6 @@ xcheck.rst                     four-state run, no unknown control output
 coverage.rst                   bench coverage of lines and branches
 mutants.rst                    mutant survivors
 handoff_checks.rst             hand-off abstract, SDCs, models, pixel latency
+check_models_shift.rst         shift-mode models against the block's shift timing
+run16_metal.rst                held wiring of a metal ECO (``check-held-wires``)
 =============================  ===================================================
