@@ -104,8 +104,9 @@ requirements, the plan and the released project by working back-to-back
 requests, an empty window, a request taken in the cycle in which it
 rises, ``win_ready`` held high and a core reset mid-request through the
 rewired request flop. The following table gives each finding, the fix and
-what covers it. The status column gives the state in the working run of
-1.2 (run 16) until a release run of 1.2 has passed.
+what covers it. The status column gives the state in the release run of
+1.2 (run 17), which built releases 1.0, 1.1 and 1.2 from an empty build
+folder and signed off all three under the release bars.
 
 =====  ==========================================  ========  ==================================================  ==============================================  ========
 ID     Failing case                                Severity  Fix                                                 Covered by                                      Status

@@ -133,9 +133,10 @@ fast       hclk   all (117)     0.288  0.294  0.299
 fast       hclk   ports (94)    0.288  0.294  0.299
 =========  =====  ============  =====  =====  =====
 
-The figures are release 1.2's, from its working run (run 16). Release
-1.1's (run 15) differ only in the latest port register of ``clk``, by 0.001
-ns at the slow and typical corners. The counts include the 13 clock pins of
+The figures are release 1.2's, from its release run (run 17), whose views
+equal those of the working run (run 16). Release 1.1's (run 15) differ only
+in the latest port register of ``clk``, by 0.001 ns at the slow and typical
+corners. The counts include the 13 clock pins of
 the SRAMs in ``clk``. The means equal sign-off's clock arrival figures and
 lie within 0.001 ns of release 1.0's (sections 10 and 11). Release 1.0 had 9,244 ``clk`` registers and 395 ``clk``
 port registers, since the ECO changed which registers take ``win_ready``
@@ -339,7 +340,10 @@ base layer, TopVia1, TopMetal1, TopVia2 and TopMetal2 stay as they were.
 The following table gives what the chip must read again and what stays,
 with the differences measured between 1.1's views from its release run
 (run 15) and 1.2's from the working run of 1.2 (run 16) by
-``scripts/compare_views.py``, ``check-abstract-change`` and sign-off.
+``scripts/compare_views.py``, ``check-abstract-change`` and sign-off. The
+release run of 1.2 (run 17) wrote views equal to run 16's, the GDS but for
+its dates (``scripts/compare_gds.py``), and its sign-off gave the same
+slack at every endpoint.
 
 =============================  ==============  ==========================================================
 View or figure                 Chip            Measured change from 1.1

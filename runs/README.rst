@@ -36,6 +36,9 @@ Run    Commit     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 16     743279d    1.2 metal ECO,    +0.053    0.000     +0.030     n/a       0      1,415,845   run16_metal.rst
                   sign-off, PASS,
                   recorded
+17     6cae0c8    1.2 release,      +0.053    0.000     +0.030     n/a       0      1,415,845   run17_release.rst
+                  PASS (1.0, 1.1
+                  and 1.2)
 =====  =========  ================  ========  ========  =========  ========  =====  ==========  ====================================
 
 Runs 1 and 3 ran on RTL that was not committed on its own. Run 1 had neither
@@ -66,7 +69,9 @@ Run 16 gives release 1.2's metal ECO on the working build folder that run
 15 left, with its trial routes, and the sign-off whose figures
 runs/signoff.csv holds under fanbeam_metal; it is not a release run. The
 metal ECO routes only its changed nets, so no global-route overflow
-applies.
+applies. Run 17 is the release run of 1.2 from an empty build folder:
+releases 1.0, 1.1 and 1.2 signed off under the release bars, and the row
+gives 1.2's figures (1.0's equal run 11's and 1.1's run 14's).
 Run 6's
 sign-off TNS was not kept when its build folder was lost; the flow's own
 nominal extraction read -527.967 ns there.

@@ -206,6 +206,10 @@ register read +0.053 ns, filter and linearizer +0.105 ns, SRAM output
 input port +0.165 ns (``proj_view`` into the linearizer); hold at the fast
 corner: SRAM input +0.030 ns, scan shift path +0.041 ns.
 
+``make handoff-eco`` then built release 1.1's views again from its layout
+and run 15's sign-off parasitics (1,089 s): its func models and its abstract
+equal run 15's byte for byte, and it adds 1.1's shift models.
+
 runs/metal_nets.png shows the 13 nets of the ECO that carry logic (the four
 tie nets left out) between x = 0 and 1,100 um and y = 480 and 720 um,
 drawn by ``scripts/net_picture.py`` from the final database: the request

@@ -13,41 +13,46 @@ in IHP SG13G2 on a yield-approved cell list, with a 120 MHz core clock, a
 The RTL is frozen (specification, section 9.5). `make signoff` takes the
 design from a clean checkout to GDS, through three ECO rounds on the routed
 database, runs the complete sign-off with the project's own checks, and
-beside it builds release 1.1's ECO on that database, signs it off and
-builds and checks the hand-off views of its layout.
+beside it builds release 1.1's ECO on that database and release 1.2's
+metal-only ECO on 1.1's, signs both off and builds and checks the hand-off
+views of 1.2's layout.
 
-Release 1.1 is an ECO on release 1.0's layout that registers the window
-handshake, signs off on the kit's current cell views and adds spare cells.
-Run 15, on commit d1cead4 from an empty build folder, gave **SIGNOFF PASS**
-under the release bars, with the lock compared, for release 1.0 as
-released and for the ECO, and every own check and hand-off check passed,
-so nothing stands in signoff/pending. That run is release 1.1. Run 11
-(commit 609fc6b) is release 1.0.
+Release 1.2 is a metal-only ECO on release 1.1's layout that makes the
+window request `win_valid` a register output again. Run 17, on commit
+6cae0c8 from an empty build folder, gave **SIGNOFF PASS** under the release
+bars, with the lock compared, for releases 1.0, 1.1 and 1.2, and every own
+check and hand-off check passed, so nothing stands in signoff/pending. That
+run is release 1.2. Release 1.1, an ECO on release 1.0's layout that
+registers the window handshake, signs off on the kit's current cell views
+and adds spare cells, is run 15 (commit d1cead4), and release 1.0 is run 11
+(commit 609fc6b).
 
 ## Targets and results
 
-Figures come from run 15 on commit d1cead4, the release run of 1.1, and for
-release 1.0 from run 11 on commit 609fc6b (extracted parasitics, sign-off
-command and the project's own checks). Release 1.1 is timed on the kit's
-standard-cell views (revision 0.1.4) at every corner, and release 1.0 on
-the flow scripts' platform copy (revision 0.1.3). runs/README.rst names
-each run.
+Figures come from run 17 on commit 6cae0c8, the release run of 1.2, from
+run 15 on commit d1cead4, the release run of 1.1, and for release 1.0 from
+run 11 on commit 609fc6b (extracted parasitics, sign-off command and the
+project's own checks). Releases 1.1
+and 1.2 are timed on the kit's standard-cell views (revision 0.1.4) at
+every corner, and release 1.0 on the flow scripts' platform copy (revision
+0.1.3). runs/README.rst names each run.
 
-| Target | Requirement | 1.1, run 15 | 1.0, run 11 | Source |
-|---|---|---|---|---|
-| Core clock | 120 MHz, slow corner | setup WNS +0.050 ns, no endpoint misses | +0.099 ns | sign-off `slack` |
-| Fabric clock | 75 MHz | met | met | sign-off `slack` |
-| Hold | slow and fast corners | WNS +0.030 ns at the fast corner | +0.041 ns | sign-off `slack` |
-| Throughput | 1,024 cycles per view per tile at 2 lanes | 1,024, every view, tile changes cost 0 cycles | same | bench `workload`, sign-off `goals` |
-| Pixel update latency | at most 20 cycles | 13 cycles on every one of 1,058,816 updates | same | `check-latency` |
-| Size | about 32,000 cells | 79,914 logic cells | 79,722 | sign-off `size`, specification, section 9.5 |
-| Utilization | 52% at start | 51.96% from synthesis, 59.8% in the final database | 51.96%, 59.4% | `check-outline` |
-| Outline | 1.5:1, fixed at RTL freeze | 2,472.00 x 1,648.08 um die (1.4999), 4,074,054 um2 | same | `check-outline`, sign-off `goals` and `frozen` |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | clk 2.246 ns and 0.292 ns, hclk 0.753 ns and 0.028 ns | clk 2.254 and 0.299 ns, hclk 0.753 and 0.028 ns | `check-clock-final` |
-| Hold buffers | under 8% of cell area | 1.44% | 1.45% | `check-hold-final` |
-| Static IR drop | 3% per rail | 0.238% on VDD, 0.2295% on VSS | 0.235%, 0.226% | sign-off `ir` |
-| Routing layers | signals on Metal1 to Metal5, TopMetal2 empty | 0 shapes on TopMetal2 | same | `check-tm2` |
-| Cell list | approved cells only | no other master in the final netlist or database | same | `check-cells` |
+| Target | Requirement | 1.2, run 17 | 1.1, run 15 | 1.0, run 11 | Source |
+|---|---|---|---|---|---|
+| Core clock | 120 MHz, slow corner | setup WNS +0.053 ns, no endpoint misses | +0.050 ns | +0.099 ns | sign-off `slack` |
+| Fabric clock | 75 MHz | met | met | met | sign-off `slack` |
+| Hold | slow and fast corners | WNS +0.030 ns at the fast corner | +0.030 ns | +0.041 ns | sign-off `slack` |
+| Window request ports | 3.3 ns budgets (1.2's own targets: 1.0 ns at `win_ready` with 4.3 ns, 3.0 ns at `win_valid`) | `win_ready` +1.132 ns with 4.3 ns, `win_valid` +3.151 ns | +1.704 ns, +0.838 ns | +0.099 ns with 3.3 ns, +3.464 ns | sign-off `slack` |
+| Throughput | 1,024 cycles per view per tile at 2 lanes | 1,024, every view, tile changes cost 0 cycles | same | same | bench `workload`, sign-off `goals` |
+| Pixel update latency | at most 20 cycles | 13 cycles on every one of 1,058,816 updates | same | same | `check-latency` |
+| Size | about 32,000 cells | 79,921 logic cells | 79,914 | 79,722 | sign-off `size`, specification, section 9.5 |
+| Utilization | 52% at start | 51.96% from synthesis, 59.8% in the final database | same | 51.96%, 59.4% | `check-outline` |
+| Outline | 1.5:1, fixed at RTL freeze | 2,472.00 x 1,648.08 um die (1.4999), 4,074,054 um2 | same | same | `check-outline`, sign-off `goals` and `frozen` |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | clk 2.246 ns and 0.292 ns, hclk 0.753 ns and 0.028 ns | same | clk 2.254 and 0.299 ns, hclk 0.753 and 0.028 ns | `check-clock-final` |
+| Hold buffers | under 8% of cell area | 1.44% | 1.44% | 1.45% | `check-hold-final` |
+| Static IR drop | 3% per rail | 0.238% on VDD, 0.2295% on VSS | same | 0.235%, 0.226% | sign-off `ir` |
+| Routing layers | signals on Metal1 to Metal5, TopMetal2 empty | 0 shapes on TopMetal2 | same | same | `check-tm2` |
+| Cell list | approved cells only | no other master in the final netlist or database | same | same | `check-cells` |
 
 The size is about 2.5 times the requirements' figure. The kit has no adder
 cells, and the lanes, the filter and the linearizer are built mostly of
@@ -183,6 +188,91 @@ Open in release 1.1:
 
 ![ECO layout, run 14's build, equal to run 15's](runs/eco_final.png)
 
+## Release 1.2
+
+Release 1.2 is a metal-only ECO on release 1.1's layout that makes
+`win_valid` a register output again (specification, section 11). It is
+commit 6cae0c8, built by run 17 (`make signoff SIGNOFF_FLAGS=--release`
+from an empty build folder, with the lock compared), whose record is
+runs/run17_release.rst. Its rows of runs/signoff.csv come from run 16 on
+the working build (runs/run16_metal.rst), whose sign-off passed outside the
+release bars, DRC with the kit's extra rules included.
+
+Releases 1.0 and 1.1 keep their RTL, flow scripts, patches and sign-off
+configurations, so `make` rebuilds both exactly, and a start check holds
+1.1's rebuilt final database to the sha256 of run 15's. Release 1.2's parts
+are in eco/metal/:
+
+| File | Role |
+|---|---|
+| rtl.patch | after 1.1's patch: the request flop drives `win_valid` and clears on the handshake itself |
+| faults/late_request_clear.patch | planted fault, a request flop that still clears on the registered handshake; the patched bench and the locked bench both catch it |
+| design.json, valid_margin.sdc | the patched sources, and the 6.3 ns output delay at `win_valid` in the slow corner's session only |
+| rewire.py | connection edits on 1.1's database, every cell found by query, six spare cells from the nearest groups |
+| route.py, wires.py | the changed nets routed in a scratch session from the DEF with every other net held as special wiring, and spliced back |
+| final.tcl | final database, GDS, netlist and extraction |
+| reference.py | equivalence reference: 1.1's synthesis with the sequencer from 1.2's |
+
+signoff/fanbeam_metal.toml reads the kit's standard-cell Liberty at every
+corner, keeps 1.1's port entries, adds the margin SDC, and has a `[frozen]`
+table against 1.1's database (ports, pins, pin order, outline, base layers,
+clock tree, and the layers Cont, TopVia1, TopMetal1, TopVia2 and TopMetal2),
+the planted fault and the clock arrival goals of 1.1.
+
+Run 17's results:
+- **SIGNOFF PASS** for 1.0, 1.1 and 1.2 under the release bars: 1.0 with
+  30 checks passed (frozen, rebuilt, levels and faults not applicable), 1.1
+  and 1.2 with 32 each (rebuilt and levels not applicable), the lock
+  compared in all three.
+- 1.2: setup WNS +0.053 ns at the slow corner, hold WNS +0.030 ns at the
+  fast corner; `frozen` with no cell added, removed, resized or moved and
+  17 nets rerouted, every net that no edit names keeping its pins and
+  wiring (`check-held-wires`, 2,189 clock nets among them).
+- `win_valid` keeps +3.151 ns on its 3.3 ns output budget at the slow
+  corner (1.1: +0.838 ns, 1.0: +3.464 ns), and `win_ready` +1.132 ns with
+  the 4.3 ns input delay, 2.132 ns beyond its budget.
+- Masks: Metal1 to Metal5 and Via1 to Via4 change (nine); TopVia1,
+  TopMetal1, TopVia2 and TopMetal2 stay.
+- Spare cells used: two `sg13g2_inv_2`, two `sg13g2_buf_2`, one
+  `sg13g2_nor2_1` and one `sg13g2_mux2_1` of groups 88, 96, 106 and 114.
+  Five released cells are freed and stay in place.
+- Mean clock arrivals against 1.1's: within 0.00002 ns at every corner in
+  both domains; against 1.0's within 0.0007 ns (goals at 0.010 ns).
+- Every own check passed on 1.2's layout, as did `check-metal-start`,
+  `check-held-wires`, `metal-fault-locked` and every hand-off check;
+  "own checks open: none", "failed: none".
+
+Its views are those of 1.1 built again from 1.2's layout, with the same
+checks, and timing models of the shift mode at the three corners
+(`fanbeam_shift_<corner>.lib` and `_min.lib`), which `check-models`
+compares with the block's own shift timing (runs/check_models_shift.rst
+shows it failing once on a wrong arc). `check-abstract-change` finds 1.2's
+abstract equal to 1.1's line for line. The integration notes' section 11
+gives what the chip reads again and what stays. `make handoff-eco` still
+builds 1.1's views.
+
+![Release 1.2's changed nets between the request flop (right) and the west edge, run 16](runs/metal_nets.png)
+
+Open in release 1.2:
+- The neighbours' owners have not accepted the abstract, the clock
+  insertion figures or the port budgets (integration notes, section 9).
+- The equivalence reference is not one synthesis of 1.2's RTL: the whole
+  synthesis packs the ramp filter's merged memory words into other flops
+  than 1.1's did, and `equiv` failed on it with 281 registers. The
+  reference keeps 1.1's synthesis of every module but the sequencer, the
+  only module that the patch changes. `rtl` proves the layout against
+  1.2's RTL itself, but for 39 points of the ramp filter's accumulator
+  that rest on 20,000 random cycles.
+- The clear term of the request flop is formed from `win_ready` beside the
+  flop, not wired from the handshake gate, which left `win_ready` short of
+  its margin (specification, section 11.3).
+- Three mutants survive the patched bench, all in the sequencer; the
+  mutant check's bars are met.
+- The four-state check runs on the final netlist, since Icarus cannot read
+  the RTL.
+- Under the release bars sign-off's DRC leaves out the kit's extra rules;
+  run 16 ran them on 1.2's GDS with no violation.
+
 ## Closed and open
 
 Closed:
@@ -213,24 +303,30 @@ Closed:
   SIGNOFF PASS for 1.0 and the ECO under the release bars in run 15
   (commit d1cead4).
 
-Open: the items listed under release 1.1, which include those of release
-1.0 that 1.1 does not close.
+- Release 1.2: the metal-only ECO on release 1.1's layout that makes
+  `win_valid` a register output again, with six spare cells and no cell
+  added, removed, resized or moved, every unchanged net's wiring held,
+  1.0 ns at `win_ready` and 3.0 ns at `win_valid` met, timing models of the
+  shift mode, and SIGNOFF PASS for 1.0, 1.1 and 1.2 under the release bars in run 17 (commit 6cae0c8).
+
+Open: the items listed under release 1.2, which include those of releases
+1.0 and 1.1 that 1.2 does not close.
 
 ## Hand-off
 
 `make handoff` writes the GDS, the LEF abstract, the netlist, sign-off's
 SPEF of each corner, one stand-alone SDC for each mode, Liberty timing
-models of the func mode at the slow, typical and fast corners (a maximum
-and a minimum model each), the pin table and the cell-list scripts under
-build/handoff/, after the sign-off run. `make signoff` then checks the
+models of the func and shift modes at the slow, typical and fast corners (a
+maximum and a minimum model each), the pin table and the cell-list scripts
+under build/handoff/, after the sign-off run. `make signoff` then checks the
 abstract against the layout (`check-abstract`), the pin table of the
 integration notes against the abstract (`check-pins`), the models against
 the block's own timing (`check-models`) and the SDCs against sign-off's
 slack (`check-handoff-sdc`). doc/integration.rst holds the integration
 notes. The following table gives the mean clock arrival at the registers of
-each domain, from run 15's sign-off of release 1.1, for balancing with the
-neighbours' trees (integration notes, section 4). Release 1.0's lie within
-0.001 ns of them.
+each domain, from run 17's sign-off of release 1.2, for balancing with the
+neighbours' trees (integration notes, section 4). Release 1.1's lie within
+0.00002 ns of them and release 1.0's within 0.001 ns.
 
 | Corner | `clk` (ns) | `hclk` (ns) |
 |---|---|---|
@@ -249,9 +345,10 @@ routing and the ECO rounds on 10.
 The test command is `make ci`. It runs the model self-test, the bench,
 coverage and mutants through `signoff run --only`, the latency run, the
 ECO's patched bench (`make eco-bench`), the planted fault against the
-locked bench (`make eco-fault-locked`), the flow
-through global placement with the floorplan check, and `signoff run
---early` on the placed database.
+locked bench (`make eco-fault-locked`), the same two for the metal ECO
+(`make metal-bench`, `make metal-fault-locked`), the flow through global
+placement with the floorplan check, and `signoff run --early` on the placed
+database.
 
 | Target | Result |
 |---|---|
@@ -263,10 +360,14 @@ through global placement with the floorplan check, and `signoff run
 | `make eco` | three rounds of extraction, repair and routing of the changed nets |
 | `make final` | final database, netlist, SPEF and GDS |
 | `make eco-final` | release 1.1's ECO on the final database: patched synthesis, netlist patch, routing, repair rounds, final layout in build/eco/flow |
-| `make signoff` | release 1.0's flow, own checks and `signoff run`, and beside them the ECO, its own checks, `signoff run`, hand-off views and their checks; logs in build/signoff_branches |
+| `make metal-final` | release 1.2's metal ECO on 1.1's final database: patched synthesis, connection edits, scratch-session route and splice, final layout in build/metal/flow, equivalence reference |
+| `make signoff` | release 1.0's flow, own checks and `signoff run`; beside them 1.1's ECO, its own checks and `signoff run`; and once 1.1 is built, 1.2's metal ECO, its own checks, `signoff run`, hand-off views and their checks; logs in build/signoff_branches |
 | `make eco-fault-locked` | the ECO's faults check on a copy with the locked bench, which must miss the planted fault |
-| `make check-eco-start` | release 1.0's rebuilt final.odb against run 11's sha256 |
-| `make handoff` | after a sign-off run: LEF abstract, Liberty models, netlist, SPEF, GDS, SDCs, pin table |
+| `make metal-fault-locked` | the metal ECO's faults check on a copy with the locked bench; prints whether it catches the planted fault |
+| `make check-eco-start`, `make check-metal-start` | release 1.0's and 1.1's rebuilt final.odb against the sha256 of run 11's and run 15's |
+| `make check-held-wires` | every net of 1.2 that no edit names against 1.1's pins and wiring |
+| `make handoff` | after a sign-off run: LEF abstract, Liberty models of both modes, netlist, SPEF, GDS, SDCs, pin table |
+| `make handoff-eco` | release 1.1's views from its layout, in build/handoff_eco |
 | `make check-latency` | pixel update latency of the RTL against 20 cycles |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make bench`, `make coverage`, `make mutants` | the bench checks through signoff |
@@ -274,7 +375,8 @@ through global placement with the floorplan check, and `signoff run
 
 build/ may be a link to a cache folder. Every stage reruns when the content
 of its inputs changes, and the stages repeat exactly at the pinned thread
-counts. From an empty build folder, `make signoff` took 2 h 35 min in run
-15 on an otherwise idle machine: 1.0's flow 78 minutes, then 1.0's sign-off
-beside the ECO's build (41 minutes), sign-off (15 minutes) and views with
-their checks (17 minutes).
+counts. From an empty build folder, `make signoff` took 3 h 10 min in run
+17, with a CI run beside it for part of that time: 1.0's flow 87 minutes,
+then 1.0's checks and sign-off beside 1.1's build (43 minutes), then 1.1's
+checks and sign-off beside 1.2's build (6 minutes), checks (4 minutes),
+sign-off (20 minutes) and views with their checks (30 minutes).
