@@ -14,6 +14,7 @@ BUILD_DIR   ?= build
 KIT_DIR     ?= $(BUILD_DIR)/kit
 FLOW_DIR    ?= $(BUILD_DIR)/flow
 DESIGN_JSON ?= design.json
+FLOW_CONFIG ?= flow/config.mk
 FLOW_SDC    ?= $(firstword $(wildcard constraints/flow.sdc constraints/func.sdc))
 
 # The machine is shared, so every tool gets the same fixed share of it.
@@ -23,7 +24,7 @@ ROUTE_THREADS := 10
 PYTHON      := python3
 STAMP       := $(PYTHON) scripts/stamp.py
 OPENROAD    := openroad -no_init -exit -threads $(THREADS)
-ORFS        := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk
+ORFS        := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG)
 
 RTL_FILES   := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
@@ -72,7 +73,7 @@ $(FLOW_DIR)/platform.stamp: $(KIT_DIR)/kit.stamp FORCE
 # Synthesis
 # ==============================================================================
 
-SYNTH_INPUTS := $(RTL_FILES) $(DESIGN_JSON) $(FLOW_SDC) flow/config.mk $(FLOW_DIR)/platform.stamp
+SYNTH_INPUTS := $(RTL_FILES) $(DESIGN_JSON) $(FLOW_SDC) $(FLOW_CONFIG) flow/config.mk $(FLOW_DIR)/platform.stamp
 
 synth: $(FLOW_DIR)/1_synth.stamp
 
@@ -94,18 +95,25 @@ $(FLOW_DIR)/1_synth.stamp: $(SYNTH_INPUTS) FORCE
 # report.
 STAGE_INPUTS := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_DIR)/platform.stamp
 
+# A layout other than 1.0's may name its own script for a stage, which then
+# sources 1.0's and adds its steps.
+PDN_SCRIPT     ?= flow/pdn.tcl
+PDN_INPUTS     ?=
+BALANCE_SCRIPT ?= flow/grt_balance.tcl
+BALANCE_INPUTS ?=
+
 define stage
-$(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2).stamp flow/$(3).tcl $(STAGE_INPUTS) $(4) FORCE
+$(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2).stamp $(3) $(STAGE_INPUTS) $(4) FORCE
 	@mkdir -p $(FLOW_DIR)/logs
-	$(STAMP) $$@ -i $(FLOW_DIR)/$(2).odb flow/$(3).tcl $(STAGE_INPUTS) $(4) -o $(FLOW_DIR)/$(1).odb -- \
-	  $(OPENROAD) -log $(FLOW_DIR)/logs/$(1).log flow/$(3).tcl
+	$(STAMP) $$@ -i $(FLOW_DIR)/$(2).odb $(3) $(STAGE_INPUTS) $(4) -o $(FLOW_DIR)/$(1).odb -- \
+	  $(OPENROAD) -log $(FLOW_DIR)/logs/$(1).log $(3)
 endef
 
-$(eval $(call stage,2_floorplan,1_synth,floorplan,))
-$(eval $(call stage,3_scan,2_floorplan,scan,flow/stitch.tcl))
-$(eval $(call stage,4_pdn,3_scan,pdn,))
-$(eval $(call stage,5_place,4_pdn,place,flow/stitch.tcl))
-$(eval $(call stage,6_cts,5_place,cts,flow/clock_balance.tcl))
+$(eval $(call stage,2_floorplan,1_synth,flow/floorplan.tcl,))
+$(eval $(call stage,3_scan,2_floorplan,flow/scan.tcl,flow/stitch.tcl))
+$(eval $(call stage,4_pdn,3_scan,$(PDN_SCRIPT),$(PDN_INPUTS)))
+$(eval $(call stage,5_place,4_pdn,flow/place.tcl,flow/stitch.tcl))
+$(eval $(call stage,6_cts,5_place,flow/cts.tcl,flow/clock_balance.tcl))
 
 floorplan: $(FLOW_DIR)/2_floorplan.stamp
 scan:      $(FLOW_DIR)/3_scan.stamp
@@ -119,8 +127,8 @@ cts:       $(FLOW_DIR)/6_cts.stamp
 
 .PHONY: grt route eco final
 
-$(eval $(call stage,7_balance,6_cts,grt_balance,flow/clock_balance.tcl))
-$(eval $(call stage,7_grt,7_balance,grt,))
+$(eval $(call stage,7_balance,6_cts,$(BALANCE_SCRIPT),flow/clock_balance.tcl $(BALANCE_INPUTS)))
+$(eval $(call stage,7_grt,7_balance,flow/grt.tcl,))
 # Detailed routing takes most of the run time, so it gets more threads
 $(FLOW_DIR)/8_route.stamp: $(FLOW_DIR)/7_grt.stamp flow/drt.tcl $(STAGE_INPUTS) FORCE
 	@mkdir -p $(FLOW_DIR)/logs

@@ -39,6 +39,8 @@ Run    Commit     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 17     6cae0c8    1.2 release,      +0.053    0.000     +0.030     n/a       0      1,415,845   run17_release.rst
                   PASS (1.0, 1.1
                   and 1.2)
+18     2359cef    1.2 power by      n/a       n/a       n/a        n/a       n/a    1,415,845   run18_power_breakdown.rst
+                  unit and class
 =====  =========  ================  ========  ========  =========  ========  =====  ==========  ====================================
 
 Runs 1 and 3 ran on RTL that was not committed on its own. Run 1 had neither
