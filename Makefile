@@ -99,6 +99,8 @@ STAGE_INPUTS := flow/common.tcl flow/settings.tcl $(FLOW_SDC) $(FLOW_DIR)/platfo
 # sources 1.0's and adds its steps.
 PDN_SCRIPT     ?= flow/pdn.tcl
 PDN_INPUTS     ?=
+CTS_SCRIPT     ?= flow/cts.tcl
+CTS_INPUTS     ?=
 BALANCE_SCRIPT ?= flow/grt_balance.tcl
 BALANCE_INPUTS ?=
 
@@ -113,7 +115,7 @@ $(eval $(call stage,2_floorplan,1_synth,flow/floorplan.tcl,))
 $(eval $(call stage,3_scan,2_floorplan,flow/scan.tcl,flow/stitch.tcl))
 $(eval $(call stage,4_pdn,3_scan,$(PDN_SCRIPT),$(PDN_INPUTS)))
 $(eval $(call stage,5_place,4_pdn,flow/place.tcl,flow/stitch.tcl))
-$(eval $(call stage,6_cts,5_place,flow/cts.tcl,flow/clock_balance.tcl))
+$(eval $(call stage,6_cts,5_place,$(CTS_SCRIPT),flow/clock_balance.tcl $(CTS_INPUTS)))
 
 floorplan: $(FLOW_DIR)/2_floorplan.stamp
 scan:      $(FLOW_DIR)/3_scan.stamp
@@ -307,7 +309,8 @@ eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/eco_bench
 
 # The test command of the README.
-ci: model bench coverage mutants check-latency eco-bench eco-fault-locked metal-bench metal-fault-locked flow-ci early
+ci: model bench coverage mutants check-latency eco-bench eco-fault-locked metal-bench metal-fault-locked \
+    lp-bench lp-fault-locked flow-ci early lp-early
 
 # ==============================================================================
 # Hand-off views
@@ -417,18 +420,20 @@ ECO_SETTINGS  = FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json FLOORPLAN_DB=$(
 # Release 1.0 as released, and beside it the two ECOs' builds, checks and
 # sign-off, with the hand-off views of the last. The 1.1 branch starts the 1.2
 # branch once 1.1's final database is built, since 1.2 starts from it. The
-# branches only read each other's files, and each writes its log and its open
-# and failed checks to a file of its own; the logs are printed in turn at the
-# end.
+# 2.0 branch builds its own layout beside 1.0's flow. The branches only read
+# each other's files, and each writes its log and its open and failed checks
+# to a file of its own; the logs are printed in turn at the end. A branch's
+# own check is open when its key, the check with the branch's prefix, stands
+# in signoff/pending.
 BRANCH_DIR := $(BUILD_DIR)/signoff_branches
 ECO_START_CHECKS := check-eco-start eco-fault-locked
 
-signoff: final
+signoff:
 	@rm -rf $(BRANCH_DIR) && mkdir -p $(BRANCH_DIR) ; \
 	own () { \
 	  for check in "$$@" ; do \
 	    if $(MAKE) --no-print-directory $$settings $$check ; then continue ; fi ; \
-	    if grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null ; then echo "$$label$$check" >> $$result.open ; \
+	    if grep -q "^$$label$$check[[:space:]]" signoff/pending 2>/dev/null ; then echo "$$label$$check" >> $$result.open ; \
 	    else echo "$$label$$check" >> $$result.failed ; fi ; \
 	  done ; \
 	} ; \
@@ -457,10 +462,23 @@ signoff: final
 	  signoff run $(ECO_CONFIG) -j 5 $(SIGNOFF_FLAGS) || echo "eco:signoff" >> $$result.failed ; \
 	  wait ; \
 	} ; \
-	release > $(BRANCH_DIR)/release.log 2>&1 & \
-	eco > $(BRANCH_DIR)/eco.log 2>&1 & \
+	lp () { \
+	  result=$(BRANCH_DIR)/lp ; \
+	  if ! $(MAKE) --no-print-directory lp-final ; then echo "lp-build" >> $$result.failed ; return ; fi ; \
+	  settings="$(LP_SETTINGS)" ; label="lp-" ; own $(OWN_CHECKS) ; \
+	  settings="" ; own lp-fault-locked ; \
+	  signoff run $(LP_CONFIG) -j 4 $(SIGNOFF_FLAGS) || echo "lp-signoff" >> $$result.failed ; \
+	} ; \
+	$(MAKE) --no-print-directory kit ; \
+	lp > $(BRANCH_DIR)/lp.log 2>&1 & \
+	if $(MAKE) --no-print-directory final > $(BRANCH_DIR)/flow.log 2>&1 ; then \
+	  release > $(BRANCH_DIR)/release.log 2>&1 & \
+	  eco > $(BRANCH_DIR)/eco.log 2>&1 & \
+	else \
+	  echo "build" >> $(BRANCH_DIR)/release.failed ; echo "eco:build metal:build" >> $(BRANCH_DIR)/eco.failed ; \
+	fi ; \
 	wait ; \
-	for branch in release eco metal ; do \
+	for branch in flow release eco metal lp ; do \
 	  echo "==== $$branch branch" ; cat $(BRANCH_DIR)/$$branch.log 2>/dev/null || echo "no log" ; \
 	done ; \
 	opened=$$(cat $(BRANCH_DIR)/*.open 2>/dev/null | tr '\n' ' ' || true) ; \
@@ -724,3 +742,86 @@ check-abstract-change:
 # Release 1.1's views, from its layout and its sign-off run
 handoff-eco:
 	$(MAKE) --no-print-directory $(ECO_SETTINGS) HANDOFF_DIR=$(BUILD_DIR)/handoff_eco handoff
+
+# ==============================================================================
+# Release 2.0
+# ==============================================================================
+
+.PHONY: lp-src lp-bench lp-bench-locked lp-fault-locked lp-synth lp-place lp-early lp-final handoff-metal
+
+# A new layout of 1.2's RTL with the power patch, built by the release flow in
+# a folder of its own, with its own synthesis settings, flow SDC and stage
+# scripts for the power grid and the balance stage.
+LP_DIR      := $(BUILD_DIR)/lp
+LP_SRC      := $(LP_DIR)/src
+LP_FLOW     := $(LP_DIR)/flow
+LP_PATCHES  := $(METAL_PATCHES) lp/rtl.patch
+LP_CONFIG   := signoff/fanbeam_lp.toml
+LP_SDC      := $(LP_DIR)/flow.sdc
+
+# Fixed at 2.0's RTL freeze with its outline (specification, section 12.4)
+LP_OUTLINE  ?= 2466.24x1644.30
+
+LP_SETTINGS = FLOW_DIR=$(LP_FLOW) DESIGN_JSON=lp/design.json FLOW_CONFIG=lp/config.mk FLOW_SDC=$(LP_SDC) \
+              PDN_SCRIPT=lp/pdn.tcl PDN_INPUTS=flow/pdn.tcl CTS_SCRIPT=lp/cts.tcl CTS_INPUTS=flow/cts.tcl \
+              BALANCE_SCRIPT=lp/balance.tcl \
+              BALANCE_INPUTS="flow/grt_balance.tcl eco/spares.tcl" THREADS=6 ROUTE_THREADS=8 \
+              OUTLINE_DIE=$(LP_OUTLINE) SIGNOFF_NAME=fanbeam_lp \
+              SIGNOFF_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
+lp-src: $(LP_SRC)/src.stamp
+
+$(LP_SRC)/src.stamp: $(LP_PATCHES) FORCE
+	@mkdir -p $(LP_SRC)
+	$(STAMP) $@ -i $(LP_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) -o $(LP_SRC)/rtl/sequencer.sv -- bash -c ' \
+	  rm -rf $(LP_SRC)/rtl $(LP_SRC)/tb && cp -r rtl tb $(LP_SRC)/ && \
+	  for patch in $(LP_PATCHES) ; do patch -p1 -s --batch --no-backup-if-mismatch -F 0 -d $(LP_SRC) < $$patch || exit 1 ; done'
+
+# The flow times the window ports with sign-off's margins
+$(LP_SDC): constraints/func.sdc lp/margins.sdc FORCE
+	@mkdir -p $(LP_DIR)
+	cat constraints/func.sdc lp/margins.sdc > $@.$$$$ ; \
+	if cmp -s $@.$$$$ $@ ; then rm $@.$$$$ ; else mv $@.$$$$ $@ ; fi
+
+# 2.0's RTL with 1.1's patched bench, as its sign-off reads them, with
+# coverage and mutants
+lp-bench: lp-src
+	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/lp_bench
+
+# The locked bench, without 1.1's test patch, on 2.0's RTL: a copy of the
+# project whose 2.0 source holds the patched RTL and the locked bench
+LP_LOCKED := $(abspath $(BUILD_DIR))/lp_locked
+
+lp-bench-locked: lp-src
+	rm -rf $(LP_LOCKED) && mkdir -p $(LP_LOCKED)/project/build/lp/src
+	rsync -a --exclude /build --exclude /.git ./ $(LP_LOCKED)/project/
+	cp -r $(LP_SRC)/rtl $(LP_LOCKED)/project/build/lp/src/
+	cp -r tb $(LP_LOCKED)/project/build/lp/src/
+	cd $(LP_LOCKED)/project && signoff run $(LP_CONFIG) --only design,bench -j 4 --out $(LP_LOCKED)/bench
+
+# The planted fault against the locked bench, whose outcome the run record
+# gives. The target fails only where the faults check cannot run.
+lp-fault-locked: lp-bench-locked
+	cd $(LP_LOCKED)/project && signoff run $(LP_CONFIG) --only faults -j 4 --out $(LP_LOCKED)/signoff \
+	  > $(LP_LOCKED)/faults.log 2>&1 && echo "exit 0" >> $(LP_LOCKED)/faults.log || echo "exit $$?" >> $(LP_LOCKED)/faults.log
+	cat $(LP_LOCKED)/faults.log
+	@if grep -q "^exit 0$$" $(LP_LOCKED)/faults.log ; then echo "PASS the locked bench also catches the planted fault" ; \
+	elif grep -q "^exit 1$$" $(LP_LOCKED)/faults.log && grep -q "fail clock_gate_early_close: no item of bench went from pass to fail" $(LP_LOCKED)/faults.log ; \
+	  then echo "PASS the locked bench does not catch the planted fault" ; \
+	else echo "FAIL the faults check on the locked bench did not run to a verdict" ; exit 1 ; fi
+
+lp-synth: lp-src $(LP_SDC)
+	$(MAKE) --no-print-directory $(LP_SETTINGS) synth
+
+lp-place: lp-src $(LP_SDC)
+	$(MAKE) --no-print-directory $(LP_SETTINGS) place check-floorplan
+
+lp-early: lp-place
+	signoff run $(LP_CONFIG) --early $(LP_FLOW)/5_place.odb -j 4 --out $(SIGNOFF_OUT)/lp_early
+
+lp-final: lp-src $(LP_SDC)
+	$(MAKE) --no-print-directory $(LP_SETTINGS) final
+
+# Release 1.2's views, from its layout and its sign-off run
+handoff-metal:
+	$(MAKE) --no-print-directory $(METAL_SETTINGS) handoff

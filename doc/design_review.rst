@@ -123,3 +123,41 @@ RM-3   The router moves clock trunks and           minor     Changed nets are ro
        does not compare                                      spliced back                                        wiring); clock arrivals in the integration
                                                                                                                  notes, section 11
 =====  ==========================================  ========  ==================================================  ==============================================  ========
+
+4. Release 2.0
+==============
+
+The plan of release 2.0 (a new layout of 1.2's function on new base
+layers, with less power and its own outline) was reviewed against the
+requirements, the plan and the released project, its RTL, flow, checks
+and the sign-off command's rules. The following table gives each finding,
+the fix and what covers it. The status column gives the state after 2.0's
+first full pass (run 20), which is not signed off.
+
+=====  ==========================================  ========  ==================================================  ==============================================  ========
+ID     Failing case                                Severity  Fix                                                 Covered by                                      Status
+=====  ==========================================  ========  ==================================================  ==============================================  ========
+RP-1   Signing off 2.0 alone breaks the rule       serious   ``make signoff`` builds all four releases, 2.0's    ``make signoff``; ``make final`` on 1.0's        open    
+       that ``make signoff`` rebuilds every                  flow beside 1.0's; 2.0's synthesis settings, flow   working build keeps every stage (stamps
+       level, and 2.0's flow changes would                   SDC and stage scripts are files of its own (lp/),   unchanged), so run 11's sha256 holds
+       change 1.0's rebuild                                  selected by settings whose defaults are 1.0's
+RP-2   The 10% target rests on gating and SRAM     serious   1.2's power broken down by unit and class from      Run 18 (breakdown and estimates); run 19        passes  
+       enables that 1.0 already has                          sign-off's per-instance table, each measure         (each measure at placement or at the tree)
+                                                             estimated from it before the RTL changed
+RP-3   Judging every measure at placement          serious   Booth, the adder map, bank accesses and isolation   Run 19                                          passes
+       cannot see the clock tree                             at placement; gates and leaf buffers at the tree,
+                                                             from the same workload activity
+RP-4   A 1.0 ns margin on every ``proj_`` input    serious   No ``proj_`` margin; no port reaches a clock-gate   ``a_pipeline_gate`` and the gates' enables      open    
+       cannot be met with the ports cycle-equal              enable; the tag check and request registers stay    (registers only); port slacks against 1.2's
+       to 1.2                                                on the free-running clock                           in run 20
+RP-5   With the outline kept, a smaller netlist    serious   2.0's outline derived from its own synthesized      ``check-floorplan`` (2.0's starting             passes
+       fails the 52% starting utilization                    netlist at 52% and 1.5:1; pins, straps, macro       utilization) in CI; ``check-outline``
+                                                             columns and orientations kept
+RP-6   Skipping a zero contribution's bank         serious   Every first-view write kept; the bank measure was   Bench ``edge`` on the trial patch (run 19)      n/a
+       access in a tile's first view leaves the              written so, and then dropped, since the
+       last tile's sum                                       workload has no empty slot
+RP-7   The Kogge-Stone map is one setting for      minor     One adder map for the design, chosen by measured    Run 19 (placement timing of both maps)          passes
+       the whole design                                      timing at placement
+RP-8   No breakdown of 1.2's power exists to       minor     The breakdown is the first result, in run 18        Run 18                                          passes
+       estimate from
+=====  ==========================================  ========  ==================================================  ==============================================  ========

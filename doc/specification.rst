@@ -910,3 +910,134 @@ is taken from the synthesis of 1.2's RTL. The whole synthesis of 1.2's RTL
 packs the ramp filter's merged memory words into other flops than 1.1's
 did, so 281 of its registers differ from the layout's by name alone,
 while the filter's RTL is unchanged.
+
+12. Release 2.0
+===============
+
+12.1 Reason
+-----------
+
+Release 1.2 takes 75.27 mW at the bench's sustained workload (run 17).
+Sign-off's per-instance power of that layout (run 18) puts 29.51 mW in
+registers, nearly all of it clock-pin power, 16.43 mW in the clock tree,
+15.34 mW in combinational cells and 13.59 mW in the SRAMs. The linearizer
+(717 flops) and the sequencer (878 flops) have no clock gate and together
+take 12.23 mW in registers and tree, and the 1,224 ``sg13g2_buf_8`` leaf
+buffers take 10.39 mW. Release 2.0 is a new layout of 1.2's function on new
+base layers that takes at most 67.7 mW, 10% below 1.2, with every other
+requirement kept. It has its own outline, derived by the rule of section
+7.1 from its own netlist, and its own locked limits, equal to the block's
+but for the outline.
+
+12.2 Measures
+-------------
+
+Each measure was built into the 2.0 flow and judged at placement or after
+the clock tree with the workload's activity (run 19), and kept only with
+a measured gain. The following table gives the outcome.
+
+===================================  ================================  ===========  ========
+Measure                              Judged                            Gain (mW)    Kept
+===================================  ================================  ===========  ========
+Clock gates, linearizer, sequencer   tree stage                        7.89         yes
+Clock-tree leaves of sg13g2_buf_4    tree stage                        3.34         yes
+Brent-Kung adder map with prefix     placement                         0.41         yes
+adders in the RTL
+Booth multipliers                    placement                         -0.16        no
+Bank accesses of empty slots and     placement                         -1.26        no
+operand isolation
+Sizing after closure                 sign-off power                    not yet      open
+===================================  ================================  ===========  ========
+
+The lanes' and the sequencer's multipliers are written as radix-4 Booth
+rows since release 1.0, so Booth encoding in synthesis reaches only the
+filter's and the linearizer's 16 x 8 products, where it costs power and
+area. The Brent-Kung map misses setup by up to 3.4 ns in four adders, which
+2.0's RTL therefore writes as Kogge-Stone prefix adders (section 12.3). In
+the sustained workload every pixel slot contributes, so skipping the bank
+accesses of empty slots and holding the lanes' operands for them saves
+nothing there and costs the logic that decides it. 2.0's RTL does not
+carry that measure.
+
+12.3 Function
+-------------
+
+2.0's RTL is release 1.0's with the patches of 1.1 and 1.2 and a power
+patch. Every port behaves as in 1.2, cycle for cycle, so the locked bench
+and 1.1's patched bench pass unchanged, at 1,024 cycles a view and a
+13-cycle pixel update. The power patch adds the following clock gates,
+each a ``clock_gate`` wrapper that ``scan_en`` opens.
+
+=====================  ===============  ===========================================  ===========================================
+Gate                   Unit             Registers                                    Enable
+=====================  ===============  ===========================================  ===========================================
+``u_pipeline_gate``    linearizer       the stages behind the tag check, about 685   the tag check active (request or start
+                                        flops                                        register) or a sample in the pipeline
+``u_geometry_gate``    sequencer        the tile geometry, 144 flops                 the geometry taken at a tile's start
+``u_prepare_gate``     sequencer        the per-view arithmetic, multiplier,         a preparation starting or running
+                                        dividers, window bounds and request
+                                        fields, about 685 flops
+``u_view_gate``        sequencer        the view registers, 29 flops                 the last slot of a view due, or the lanes
+                                                                                     idle with the next view ready
+=====================  ===============  ===========================================  ===========================================
+
+Every enable comes from registers. No port reaches an enable, so the tag
+check, the request registers and every register that follows a port within
+the cycle stay on the free-running clock. Each gate has an assertion that
+it is open in every cycle in which its registers load a value that is
+used later. The planted fault of 2.0 closes the per-view gate one cycle
+early, in the request step, so that the request registers never load. The
+patched bench fails with it, and so does the locked bench.
+
+The adders that the Brent-Kung map leaves too slow are ``prefix_adder``
+instances: the serial dividers' subtractor (operand plus the inverted
+divisor plus one), the filter's accumulator after a carry-save tree of its
+17 rows, the final add of the sequencer's multiplier and the lanes' Newton
+step. Each gives the same sum as the expression that it replaces.
+
+12.4 Floorplan
+--------------
+
+The outline follows section 7.1 from 2.0's synthesized netlist: 1,096,950
+um2 of standard cells without the mapper's buffers and 945,236 um2 of
+macros give at 52% a core of 2,435.52 x 1,614.06 um and a die of 2,466.24
+x 1,644.30 um (4,055,238 um2, aspect 1.4999), 0.5% below 1.2's. The pins
+keep their edges and order, the macros their columns and orientations,
+and the grid the widths and pitches of section 7.4, with 32 TopMetal1
+straps on each net. The 45 registers wired straight to a ``proj_`` or
+``win_`` port, the request flop of ``win_valid`` among them, are fixed in
+the rows beside the west pins before placement. The spare groups of
+section 10.3 are placed on free sites after the clock tree, before global
+routing.
+
+12.5 RTL freeze
+---------------
+
+2.0's RTL is frozen at the figures of the following tables, measured on
+its synthesized netlist and at placement (runs 19 and 20). The outline
+of section 12.4 is fixed with it. From here on, an RTL change of 2.0 needs
+a reason from a report, a review or a failing test.
+
+The following table gives the cells of each unit without the mapper's
+buffers, against the synthesis of 1.2's RTL with 1.2's settings.
+
+====================================  ========  ==========  ========  ==========
+Unit                                  1.2       Area (um2)  2.0       Area (um2)
+====================================  ========  ==========  ========  ==========
+``bp_lane`` 0                         12,899    153,501     12,062    148,088
+``bp_lane`` 1                         12,893    153,998     12,123    149,213
+``ramp_filter``                       17,640    219,729     18,145    222,206
+``linearizer``                        9,181     114,120     8,848     112,573
+``sequencer``                         8,366     111,513     8,908     114,028
+``bank_crossbar``, ``bank_port``      6,690     132,426     6,256     130,072
+``edge_fitter``                       6,304     82,356      6,301     82,723
+``control_regs``                      5,015     119,148     5,086     119,508
+``ahb_slave``, ``reg_bridge``         709       14,057      709       14,057
+Other                                 8         152         8         152
+Total                                 79,705    1,105,708   78,446    1,096,950
+====================================  ========  ==========  ========  ==========
+
+The size bar of 96,000 cells (1.5 times the locked 64,000) holds with a
+wide margin. Power at placement, with ideal clocks and the workload's
+activity (run 19), falls from 52.40 mW for 1.2's RTL to 47.03 mW with the
+gates and 46.62 mW with the adder map and prefix adders.

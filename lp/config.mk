@@ -9,10 +9,12 @@ include flow/config.mk
 # ------------------------------------------------------------------------------
 
 # Any operator argument drops the flow's Kogge-Stone map for every adder, so
-# the carry chains take the map that LP_ADDER_MAP names, or Yosys's own
-# Brent-Kung lookahead when it is empty. The leading space keeps the
-# argument list set when both choices are empty.
-LP_BOOTH     ?= -booth
+# an empty LP_ADDER_MAP leaves Yosys's own Brent-Kung lookahead, and the
+# leading space keeps the argument list set when both choices are empty.
+# At placement (specification, section 12.2) the Brent-Kung map with the
+# RTL's own prefix adders took 0.41 mW less than the Kogge-Stone map, and
+# Booth encoding cost 0.16 mW, so 2.0 takes Brent-Kung without Booth.
+LP_BOOTH     ?=
 LP_ADDER_MAP ?=
 
 empty :=

@@ -5,6 +5,7 @@
     "build/lp/src/rtl/sync_2ff.sv",
     "build/lp/src/rtl/reset_sync.sv",
     "build/lp/src/rtl/clock_gate.sv",
+    "build/lp/src/rtl/prefix_adder.sv",
     "build/lp/src/rtl/sram_channel.sv",
     "build/lp/src/rtl/sram_window.sv",
     "build/lp/src/rtl/sram_bank.sv",

@@ -41,6 +41,9 @@ Run    Commit     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
                   and 1.2)
 18     2359cef    1.2 power by      n/a       n/a       n/a        n/a       n/a    1,415,845   run18_power_breakdown.rst
                   unit and class
+19     137d3c8+   2.0 measures at   +0.018    0.000     n/a        n/a       n/a    1,105,634   run19_lp_trials.rst
+                  placement and
+                  tree (trials)
 =====  =========  ================  ========  ========  =========  ========  =====  ==========  ====================================
 
 Runs 1 and 3 ran on RTL that was not committed on its own. Run 1 had neither

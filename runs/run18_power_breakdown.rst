@@ -14,7 +14,10 @@ per-instance table of that run (power/instances.tsv) was then summed by
 ``scripts/power_breakdown.py``, which takes each cell's unit from its
 instance path and each clock-tree cell's unit from the registers below it.
 Clock gates cloned by the tree builder count with the unit that they
-clock. Leakage is given apart from the dynamic power of each class.
+clock. Leakage is given apart from the dynamic power of each class. The
+script fails on a table that it cannot read, and was seen to on a copy
+whose 50th line had lost its last field (``FAIL  power_breakdown:
+/tmp/bad.tsv:50: 5 fields``).
 
 Breakdown
 =========
