@@ -103,6 +103,7 @@ CTS_SCRIPT     ?= flow/cts.tcl
 CTS_INPUTS     ?=
 BALANCE_SCRIPT ?= flow/grt_balance.tcl
 BALANCE_INPUTS ?=
+GRT_SCRIPT     ?= flow/grt.tcl
 
 define stage
 $(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2).stamp $(3) $(STAGE_INPUTS) $(4) FORCE
@@ -130,7 +131,7 @@ cts:       $(FLOW_DIR)/6_cts.stamp
 .PHONY: grt route eco final
 
 $(eval $(call stage,7_balance,6_cts,$(BALANCE_SCRIPT),flow/clock_balance.tcl $(BALANCE_INPUTS)))
-$(eval $(call stage,7_grt,7_balance,flow/grt.tcl,))
+$(eval $(call stage,7_grt,7_balance,$(GRT_SCRIPT),))
 # Detailed routing takes most of the run time, so it gets more threads
 $(FLOW_DIR)/8_route.stamp: $(FLOW_DIR)/7_grt.stamp flow/drt.tcl $(STAGE_INPUTS) FORCE
 	@mkdir -p $(FLOW_DIR)/logs
@@ -764,7 +765,7 @@ LP_OUTLINE  ?= 2466.24x1644.30
 
 LP_SETTINGS = FLOW_DIR=$(LP_FLOW) DESIGN_JSON=lp/design.json FLOW_CONFIG=lp/config.mk FLOW_SDC=$(LP_SDC) \
               PDN_SCRIPT=lp/pdn.tcl PDN_INPUTS=flow/pdn.tcl CTS_SCRIPT=lp/cts.tcl CTS_INPUTS=flow/cts.tcl \
-              BALANCE_SCRIPT=lp/balance.tcl \
+              BALANCE_SCRIPT=lp/balance.tcl GRT_SCRIPT=lp/grt.tcl \
               BALANCE_INPUTS="flow/grt_balance.tcl eco/spares.tcl" THREADS=6 ROUTE_THREADS=8 \
               OUTLINE_DIE=$(LP_OUTLINE) SIGNOFF_NAME=fanbeam_lp \
               SIGNOFF_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
