@@ -150,13 +150,15 @@ endef
 
 # An ECO round repairs on the parasitics of the round before and routes the
 # changed nets again.
+ECO_ROUND_SCRIPT ?= flow/eco.tcl
+
 define eco_round
-$(FLOW_DIR)/$(2).stamp: $(FLOW_DIR)/$(1)_rcx.stamp flow/eco.tcl $(STAGE_INPUTS) FORCE
+$(FLOW_DIR)/$(2).stamp: $(FLOW_DIR)/$(1)_rcx.stamp $(ECO_ROUND_SCRIPT) $(STAGE_INPUTS) FORCE
 	@mkdir -p $(FLOW_DIR)/logs
 	$(STAMP) $$@ -i $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1)_slow.spef $(FLOW_DIR)/$(1)_fast.spef \
-	  flow/eco.tcl $(STAGE_INPUTS) -o $(FLOW_DIR)/$(2).odb -- \
+	  $(ECO_ROUND_SCRIPT) $(STAGE_INPUTS) -o $(FLOW_DIR)/$(2).odb -- \
 	  env ECO_INPUT=$(1) ECO_OUTPUT=$(2) openroad -no_init -exit -threads $(ROUTE_THREADS) \
-	  -log $(FLOW_DIR)/logs/$(2).log flow/eco.tcl
+	  -log $(FLOW_DIR)/logs/$(2).log $(ECO_ROUND_SCRIPT)
 endef
 
 # The first round works on the parasitics of the first route. Each later
@@ -765,7 +767,7 @@ LP_OUTLINE  ?= 2466.24x1644.30
 
 LP_SETTINGS = FLOW_DIR=$(LP_FLOW) DESIGN_JSON=lp/design.json FLOW_CONFIG=lp/config.mk FLOW_SDC=$(LP_SDC) \
               PDN_SCRIPT=lp/pdn.tcl PDN_INPUTS=flow/pdn.tcl CTS_SCRIPT=lp/cts.tcl CTS_INPUTS=flow/cts.tcl \
-              BALANCE_SCRIPT=lp/balance.tcl GRT_SCRIPT=lp/grt.tcl \
+              BALANCE_SCRIPT=lp/balance.tcl GRT_SCRIPT=lp/grt.tcl ECO_ROUND_SCRIPT=lp/eco.tcl \
               BALANCE_INPUTS="flow/grt_balance.tcl eco/spares.tcl" THREADS=6 ROUTE_THREADS=8 \
               OUTLINE_DIE=$(LP_OUTLINE) SIGNOFF_NAME=fanbeam_lp \
               SIGNOFF_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib

@@ -41,7 +41,7 @@ Run    Commit     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
                   and 1.2)
 18     2359cef    1.2 power by      n/a       n/a       n/a        n/a       n/a    1,415,845   run18_power_breakdown.rst
                   unit and class
-19     137d3c8+   2.0 measures at   +0.018    0.000     n/a        n/a       n/a    1,105,634   run19_lp_trials.rst
+19     a9e8ff8    2.0 measures at   -0.142    -1.513    -0.590     n/a       n/a    1,096,950   run19_lp_trials.rst
                   placement and
                   tree (trials)
 =====  =========  ================  ========  ========  =========  ========  =====  ==========  ====================================
@@ -80,6 +80,15 @@ gives 1.2's figures (1.0's equal run 11's and 1.1's run 14's).
 Run 6's
 sign-off TNS was not kept when its build folder was lost; the flow's own
 nominal extraction read -527.967 ns there.
+
+Run 18 broke release 1.2's sign-off power down by unit and class. Run 19
+judged release 2.0's measures at placement and at the tree on trial
+builds, whose figures come from the flow's reports and from OpenSTA's
+power with the workload's activity (its record names each variant), so
+its WNS and area are those of the kept variant at placement, before the
+tree. Run 20 is release 2.0's first full pass on the working build, with
+sign-off's figures on its final layout; its area is the final database's
+standard-cell area.
 
 runs/signoff.csv is generated, not edited. ``make signoff
 SIGNOFF_FLAGS=--record`` has ``signoff run --record`` write it with the

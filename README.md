@@ -340,15 +340,18 @@ The project needs the installed `signoff` command, OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, Yosys with read_slang, Verilator 5, Icarus
 Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3 and the IHP
 SG13G2 kit (`$PDK_ROOT`). Flow stages run on 6 threads, and detailed
-routing and the ECO rounds on 10.
+routing and the ECO rounds on 10 (2.0's on 8).
 
 The test command is `make ci`. It runs the model self-test, the bench,
 coverage and mutants through `signoff run --only`, the latency run, the
 ECO's patched bench (`make eco-bench`), the planted fault against the
 locked bench (`make eco-fault-locked`), the same two for the metal ECO
-(`make metal-bench`, `make metal-fault-locked`), the flow through global
-placement with the floorplan check, and `signoff run --early` on the placed
-database.
+(`make metal-bench`, `make metal-fault-locked`), release 2.0's bench with
+coverage and mutants, the locked bench on 2.0's RTL and its planted fault
+against it (`make lp-bench`, `make lp-fault-locked`), the flow through
+global placement with the floorplan check and `signoff run --early` on the
+placed database, and the same for 2.0's flow (`make lp-early`). It took 30
+minutes at commit a9e8ff8.
 
 | Target | Result |
 |---|---|
@@ -361,13 +364,18 @@ database.
 | `make final` | final database, netlist, SPEF and GDS |
 | `make eco-final` | release 1.1's ECO on the final database: patched synthesis, netlist patch, routing, repair rounds, final layout in build/eco/flow |
 | `make metal-final` | release 1.2's metal ECO on 1.1's final database: patched synthesis, connection edits, scratch-session route and splice, final layout in build/metal/flow, equivalence reference |
-| `make signoff` | release 1.0's flow, own checks and `signoff run`; beside them 1.1's ECO, its own checks and `signoff run`; and once 1.1 is built, 1.2's metal ECO, its own checks, `signoff run`, hand-off views and their checks; logs in build/signoff_branches |
+| `make signoff` | release 1.0's flow, own checks and `signoff run`; beside them 1.1's ECO, its own checks and `signoff run`; once 1.1 is built, 1.2's metal ECO, its own checks, `signoff run`, hand-off views and their checks; and from the start, beside 1.0's flow, release 2.0's flow, its own checks, its planted fault against the locked bench and `signoff run`; logs in build/signoff_branches |
 | `make eco-fault-locked` | the ECO's faults check on a copy with the locked bench, which must miss the planted fault |
 | `make metal-fault-locked` | the metal ECO's faults check on a copy with the locked bench; prints whether it catches the planted fault |
 | `make check-eco-start`, `make check-metal-start` | release 1.0's and 1.1's rebuilt final.odb against the sha256 of run 11's and run 15's |
 | `make check-held-wires` | every net of 1.2 that no edit names against 1.1's pins and wiring |
 | `make handoff` | after a sign-off run: LEF abstract, Liberty models of both modes, netlist, SPEF, GDS, SDCs, pin table |
 | `make handoff-eco` | release 1.1's views from its layout, in build/handoff_eco |
+| `make lp-src`, `make lp-bench` | release 2.0's patched sources; its bench, coverage and mutants through signoff |
+| `make lp-bench-locked`, `make lp-fault-locked` | the locked bench on 2.0's RTL, and the planted fault against it; prints whether it catches the fault |
+| `make lp-place`, `make lp-early` | 2.0's flow through placement with the floorplan check, and `signoff run --early` on it |
+| `make lp-final` | 2.0's flow to its final layout in build/lp/flow |
+| `make handoff-metal` | release 1.2's views from its layout |
 | `make check-latency` | pixel update latency of the RTL against 20 cycles |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make bench`, `make coverage`, `make mutants` | the bench checks through signoff |
