@@ -147,7 +147,7 @@ RP-2   The 10% target rests on gating and SRAM     serious   1.2's power broken 
 RP-3   Judging every measure at placement          serious   Booth, the adder map, bank accesses and isolation   Run 19                                          passes
        cannot see the clock tree                             at placement; gates and leaf buffers at the tree,
                                                              from the same workload activity
-RP-4   A 1.0 ns margin on every ``proj_`` input    serious   No ``proj_`` margin; no port reaches a clock-gate   ``a_pipeline_gate`` and the gates' enables      open    
+RP-4   A 1.0 ns margin on every ``proj_`` input    serious   No ``proj_`` margin; no port reaches a clock-gate   ``a_pipeline_gate`` and the gates' enables      passes  
        cannot be met with the ports cycle-equal              enable; the tag check and request registers stay    (registers only); port slacks against 1.2's
        to 1.2                                                on the free-running clock                           in run 20
 RP-5   With the outline kept, a smaller netlist    serious   2.0's outline derived from its own synthesized      ``check-floorplan`` (2.0's starting             passes

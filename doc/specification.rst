@@ -1041,3 +1041,19 @@ The size bar of 96,000 cells (1.5 times the locked 64,000) holds with a
 wide margin. Power at placement, with ideal clocks and the workload's
 activity (run 19), falls from 52.40 mW for 1.2's RTL to 47.03 mW with the
 gates and 46.62 mW with the adder map and prefix adders.
+
+12.6 First full pass
+--------------------
+
+The first full pass of 2.0 (run 20) went through scan, the trees, routing,
+three ECO rounds and sign-off in both modes at every corner. It takes
+63.874 mW at the workload, against 75.274 mW for 1.2, and meets every own
+check: insertion delay 2.545 ns and skew 0.435 ns on ``clk``, 0.747 ns and
+0.025 ns on ``hclk``, hold cells 1.32% of the cell area and 59.84%
+utilization in the final database. ``win_ready`` keeps +2.098 ns with its
+4.3 ns input delay and ``win_valid`` +3.640 ns on its 3.3 ns budget at the
+slow corner. It misses setup at the slow corner by 2.465 ns on 6
+endpoints, where the ECO rounds' repair strung chains of rebuffer cells,
+and the clock slew limit at the typical corner on 24 clock pins behind the
+``sg13g2_buf_4`` leaves. The ECO rounds of 2.0 now repair without
+buffering.

@@ -170,8 +170,11 @@ dict for {name net} $electrical_nets {
 }
 puts "after repair_design\n[join [timing_rows] "\n"]"
 # Buffer removal is skipped, since its slew estimate crashed on extracted
-# parasitics (rsz::Resizer::stitchTrees).
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+# parasitics (rsz::Resizer::stitchTrees). Buffering strung chains of up to
+# 40 rebuffer cells through the lanes' adders in 2.0's first pass, which
+# read -2.465 ns at the end, so the rounds repair by sizing, swapping and
+# cloning.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 0.03
 
 # Only new and resized cells move in legalization

@@ -88,18 +88,18 @@ about 17% of the cycles (159 samples and about 12 cycles of pipeline). The
 sequencer's per-view arithmetic works for a few tens of cycles in each
 view, taken here as at most 5%.
 
-====================================  ===========================================================  ==========
-Measure                               Basis                                                        Estimate
-====================================  ===========================================================  ==========
-Linearizer clock gates                80% of 717 flops, 5.640 mW of registers and tree, 17% open  3.7 mW
-Sequencer clock gates                 80% of 878 flops, 6.589 mW of registers and tree, 5% open   5.0 mW
-Brent-Kung adder map                  4.4% fewer cells in units with 14.7 mW combinational         0.6 mW
-Booth multipliers                     1.7% fewer cells with the Brent-Kung map                     0.2 mW
-Bank accesses of empty slots          8.491 mW of bank macros, times the share of skipped slots   see below
-Operand isolation                     about 7 mW in the lanes' multipliers, times that share       see below
-Clock tree leaves and gate placement  5.815 mW internal in leaf buffers                           after tree
-Sizing after closure                  15.342 mW combinational                                      after closure
-====================================  ===========================================================  ==========
+====================================  ==============================================================  =============
+Measure                               Basis                                                           Estimate
+====================================  ==============================================================  =============
+Linearizer clock gates                80% of 717 flops, 5.640 mW of registers and tree, 17% open      3.7 mW
+Sequencer clock gates                 80% of 878 flops, 6.589 mW of registers and tree, 5% open       5.0 mW
+Brent-Kung adder map                  4.4% fewer cells in units with 14.7 mW combinational            0.6 mW
+Booth multipliers                     1.7% fewer cells with the Brent-Kung map                        0.2 mW
+Bank accesses of empty slots          8.491 mW of bank macros, times the share of skipped slots       see below
+Operand isolation                     about 7 mW in the lanes' multipliers, times that share          see below
+Clock tree leaves and gate placement  5.815 mW internal in leaf buffers                               after tree
+Sizing after closure                  15.342 mW combinational                                         after closure
+====================================  ==============================================================  =============
 
 The gates and the adder map together come to about 9.5 mW, so 1.2's
 75.274 mW would fall to about 65.8 mW, below the 67.7 mW target. The

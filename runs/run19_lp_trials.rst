@@ -2,9 +2,9 @@
 .. run19_lp_trials.rst: release 2.0's measures at placement and at the tree
 .. ==============================================================================
 
-==========================================================
+===========================================================
 Run 19: release 2.0's measures at placement and at the tree
-==========================================================
+===========================================================
 
 Each measure of release 2.0 was built into the flow of 2.0 (lp/config.mk
 and the stage scripts in lp/, as committed with this record) and judged
