@@ -44,7 +44,7 @@ Run    Commit     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 19     a9e8ff8    2.0 measures at   -0.142    -1.513    -0.590     n/a       n/a    1,096,950   run19_lp_trials.rst
                   placement and
                   tree (trials)
-20     c0466ec    2.0 first full    -2.465    -5.095    +0.032     0         n/a    1,393,149   run20_lp_first_pass.rst
+20     c0466ec    2.0 first full    -2.465    -5.095    +0.032     0         0      1,393,149   run20_lp_first_pass.rst
                   pass, sign-off
                   with misses
 =====  =========  ================  ========  ========  =========  ========  =====  ==========  ====================================

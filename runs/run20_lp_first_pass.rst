@@ -87,10 +87,10 @@ shift  typ_1p20V_25C     +4.645    +0.091
 shift  fast_1p32V_m40C   +5.938    +0.032
 =====  ================  ========  ========
 
-Sign-off reported FAIL on ``slack``, ``clocks`` and ``rtl``. DRC,
-which outside the release bars runs the kit's extra rules, had been
-running for over 30 minutes and had not finished then, so its result is not part of this
-record.
+The verdict was ``SIGNOFF FAIL fanbeam_lp (not signed off): 27 passed;
+failed: rtl, slack, clocks, record; not applicable: frozen, rebuilt,
+levels``. DRC ran with the kit's extra rules in 2,545 s and passed, with
+density not checked.
 
 The misses stand in signoff/pending:
 
@@ -99,6 +99,8 @@ The misses stand in signoff/pending:
 - ``clocks``: clock slew of 173.96 ps against 150 ps at the typical
   corner, in both modes, on 24 of 9,350 clock pins (the worst at
   ``u_reg_bridge/reg_wdata[9]``), behind ``sg13g2_buf_4`` leaves.
+- ``record``: runs/signoff.csv has no rows of ``fanbeam_lp``, which a
+  ``--record`` run writes once its sign-off passes.
 - ``rtl``: 16 registers of the filter's coefficient select
   (``tap_coef[1]``) differ from the RTL, 36 accumulator bits have no
   partner and 10 points are undecided. ``equiv`` against 2.0's synthesis
@@ -107,16 +109,15 @@ The misses stand in signoff/pending:
   the ``[[retimed]]`` entry already describes for its products, is the
   likely cause. It has not been shown.
 
-Every other check that reported passed: ``lock``, ``design``, ``size``,
-``structure``, ``bench``, ``antenna``, ``crossings``, ``placement``,
-``grid``, ``parasitics``, ``electrical``, ``corners``, ``constrained``,
+Every other check passed: ``lock``, ``design``, ``size``, ``structure``,
+``bench``, ``antenna``, ``crossings``, ``placement``, ``grid``,
+``parasitics``, ``electrical``, ``corners``, ``constrained``,
 ``exceptions``, ``sdc``, ``coverage``, ``power``, ``routing``, ``ir``,
-``equiv``, ``macros``, ``gatesim``, ``mutants`` and ``lvs``. ``goals``,
-``faults``, ``record`` and ``levels`` report after DRC and had not
-reported either. The power of 63.874 mW lies below the goal's 67.7 mW.
-The planted fault was caught by ``signoff run signoff/fanbeam_lp.toml
---only faults`` on the frozen RTL, and by the locked bench (``make
-lp-fault-locked``), before this run.
+``equiv``, ``macros``, ``gatesim``, ``mutants``, ``lvs``, ``drc``,
+``goals`` (power 63.874 mW against 67.7 mW, 1,024 cycles a view) and
+``faults`` (the planted fault caught). Sign-off's figures give 84,815
+synthesized cells with the mapper's buffers, a cell area of 1.4072e6 um2
+and 4.7438e6 um of signal wire, as its report rounds them.
 
 Power
 =====
@@ -239,5 +240,4 @@ Views were not built from 2.0's layout, and ``check-models``,
 on it. Sizing after closure was not tried. The fixed ECO rounds of
 lp/eco.tcl (repair without buffering) ran on a copy of the routed
 database after this run, as a trial outside make, and have no sign-off.
-The sign-off's record check has no rows of ``fanbeam_lp`` to compare.
 ``make signoff`` with all four releases has not run end to end.

@@ -357,8 +357,11 @@ which leaves the -2.465 ns. lp/eco.tcl now repairs without buffering; that
 change has not been signed off.
 
 Open in release 2.0:
-- Setup at the slow corner (-2.465 ns, 6 endpoints) and the clock slew at
-  the typical corner (24 pins at up to 173.96 ps), in signoff/pending.
+- Run 20's verdict is SIGNOFF FAIL, with 27 checks passed (DRC with the
+  kit's extra rules among them) and `slack`, `clocks`, `rtl` and `record`
+  failed, each listed in signoff/pending: setup at the slow corner
+  (-2.465 ns, 6 endpoints), the clock slew at the typical corner (24 pins
+  at up to 173.96 ps), and no rows of `fanbeam_lp` in runs/signoff.csv.
 - `rtl` fails on the filter's coefficient select and accumulator (52
   registers); `equiv` and `gatesim` pass, and the cause is not yet shown.
 - 2.0's die-area goal is not yet in its locked limits (2,466.24 x 1,644.30
