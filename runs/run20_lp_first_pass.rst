@@ -238,6 +238,10 @@ Not run
 Views were not built from 2.0's layout, and ``check-models``,
 ``check-abstract``, ``check-pins`` and ``check-handoff-sdc`` did not run
 on it. Sizing after closure was not tried. The fixed ECO rounds of
-lp/eco.tcl (repair without buffering) ran on a copy of the routed
-database after this run, as a trial outside make, and have no sign-off.
+lp/eco.tcl (repair without buffering) ran on a copy of run 20's routed
+database after this run, as a trial outside make, with the final stage:
+the rounds started from -1.509, -0.747 and -0.354 ns, and the final
+stage's own timing read -0.446 ns (TNS -0.516 ns) at the slow corner and
++0.032 ns of hold at the fast corner, against -2.465 ns in run 20. That
+trial has no sign-off.
 ``make signoff`` with all four releases has not run end to end.

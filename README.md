@@ -353,8 +353,9 @@ flow's stages and each port's slack against 1.2's. The flow needed three
 stage scripts of its own on the way (the tree's rebuffer chains, a full
 reroute after global-route repair, the spare ties in the ECO rounds), and
 its ECO rounds did not converge: their repair strung rebuffer chains again,
-which leaves the -2.465 ns. lp/eco.tcl now repairs without buffering; that
-change has not been signed off.
+which leaves the -2.465 ns. lp/eco.tcl now repairs without buffering,
+which read -0.446 ns in the final stage of a trial on run 20's routed
+database; that change has not been signed off.
 
 Open in release 2.0:
 - Run 20's verdict is SIGNOFF FAIL, with 27 checks passed (DRC with the
