@@ -104,6 +104,7 @@ two-flop synchronizers, so the chip needs no relation between the clocks.
 ====================
 
 ``clk`` and ``hclk`` are asynchronous and may come from unrelated sources.
+``hclk`` may stop between AHB transfers, and the core domain runs on.
 ``hresetn`` must be released in step with ``hclk``, as an AHB bus reset is.
 ``rst_n`` may be asserted and released asynchronously, and is released
 inside the block through its synchronizer. The minimum reset lengths and

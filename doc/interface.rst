@@ -41,7 +41,8 @@ Port           Dir  Width  Description
 ------------------------------------
 
 A valid/ready stream. A transfer takes place on a rising edge of ``clk`` with
-``proj_valid`` and ``proj_ready`` both high.
+``proj_valid`` and ``proj_ready`` both high. ``proj_valid`` may fall without a
+transfer.
 
 =================  ===  =====  ==============================================
 Port               Dir  Width  Description
@@ -108,8 +109,11 @@ geometry, sets ``COMMIT`` and then sets ``CTRL.ENABLE``. The block takes the
 committed geometry as tile 0 and processes views 0 to ``NUM_VIEWS`` - 1 of it.
 One view before each tile change it takes the next committed geometry, or
 waits there until the host commits one. Clearing ``CTRL.ENABLE`` lets the
-current tile finish and emit its records, and no further tile is taken. Tiles
-are numbered from 0 at the rising edge of ``CTRL.ENABLE``, modulo 256.
+current tile finish and emit its records, and no further tile is taken. A next
+tile already taken (``COMMIT`` cleared) also runs and sends its records.
+Setting ``ENABLE`` again while ``BUSY`` is 1 continues the run, and the next
+tile taken is tile 0. Tiles are numbered from 0 at the rising edge of
+``CTRL.ENABLE``, modulo 256.
 
 ``STATUS.BUSY`` is 1 from the setting of ``CTRL.ENABLE`` until ``ENABLE`` is
 clear, every view issued has completed and every record has been taken.
@@ -131,8 +135,9 @@ sample with the right view and a wrong channel is dropped and counted in
 dropped and counted in ``STALE_SAMPLES``. With no request outstanding,
 ``proj_ready`` is high and every sample is dropped and counted in
 ``STALE_SAMPLES``. The request is complete when its last sample is accepted.
-The block accepts at most one sample every two cycles, so ``proj_ready`` is
-low in the cycle after an accepted sample.
+The block accepts at most one sample every two cycles. ``proj_ready`` is low
+only in the cycle after an accepted sample and while the core domain is in
+reset.
 
 The acquisition buffer must drop its outstanding response when the block's
 core reset asserts. A sample that carries the tags of a request issued after
@@ -167,21 +172,31 @@ or table while ``STATUS.BUSY`` is 1, any channel-table access while
 ``STATUS.BUSY`` is 1, a write to a ``NEXT_*`` register while ``COMMIT`` is 1,
 and every transfer while the core domain is in reset. ``IDLE`` and ``BUSY``
 transfers receive a zero-wait OKAY response. Other accesses cross into the
-core domain and back, and take the wait states of the following table, at the
-nominal clocks. A synchronizer that resolves late can add one more.
+core domain and back, and take the wait states of the following table at the
+nominal clocks and any phase between them. A synchronizer that resolves late
+can add one more.
 
-======================================================  ============
-Access                                                  Wait states
-======================================================  ============
-Register                                                7 to 9
-Channel table                                           9 to 12
-ERROR decided in the core domain                        8, the last
-                                                        being the
-                                                        first ERROR
-                                                        cycle
-ERROR for size, alignment or the core in reset          1
-First transfer after a fabric reset                     13 to 14
-======================================================  ============
+=====================================================================  =======================
+Access                                                                 Wait states
+=====================================================================  =======================
+Register                                                               7 to 10
+Channel table                                                          9 to 12
+ERROR decided in the core domain                                       8 to 11, the last being
+                                                                       the first ERROR cycle
+ERROR for size, alignment or the core in reset                         1
+First transfer after a fabric reset, to a register                     11 to 16
+First transfer after a fabric reset, to the channel table              13 to 18
+First transfer after a fabric reset, ERROR decided in the core domain  12 to 17
+=====================================================================  =======================
+
+A register access takes 7 or 8 wait states after an idle bus cycle, and up to
+10 when its address phase falls in the cycle in which the previous transfer
+to the block completes, because the fabric side waits until that transfer's
+four-phase handshake has returned. The first-transfer rows are for a transfer
+in the first ``hclk`` cycle after ``hresetn`` rises, and a later first
+transfer takes no more. Their highest figures come with a channel-table
+access in flight at a fabric reset of two cycles, since the fabric side
+re-arms only after the core side has finished that access.
 
 Access types: RW read and write, RO read only, W1S write 1 to set (0 has no
 effect), W1P write 1 for a one-cycle pulse, reads 0.
@@ -192,13 +207,14 @@ effect), W1P write 1 for a one-cycle pulse, reads 0.
 The following table gives the map. Signed fields are two's complement. Unused
 bits read 0 and ignore writes.
 
-========  ===================  ======  ==========  ===========================================
+========  ===================  ======  ==========  ==============================================
 Offset    Name                 Access  Reset       Fields
-========  ===================  ======  ==========  ===========================================
+========  ===================  ======  ==========  ==============================================
 0x0000    ``ID``               RO      0x46420100  Block identifier and version
 0x0004    ``CTRL``             RW      0x0         [0] ENABLE, [1] CLEAR_COUNTS (W1P)
 0x0008    ``STATUS``           RO      0x0         [0] BUSY, [1] COMMIT, [2] WAIT_GEOMETRY,
-                                                    [3] WAIT_WINDOW, [15:8] tile, [25:16] view
+                                                    [3] WAIT_WINDOW, [15:8] tile and [25:16] view
+                                                    of the latest view started
 0x000C    ``COMMIT``           W1S     0x0         [0] next tile committed; cleared when taken
 0x0010    ``NUM_VIEWS``        RW      0x1         [9:0] views per tile, 1 to 1023; 0 reads as
                                                     written and acts as 1
@@ -207,30 +223,38 @@ Offset    Name                 Access  Reset       Fields
 0x001C    ``DET_SCALE``        RW      0x0         [23:0] magnification F, signed
 0x0020    ``COS0``             RW      0x0         [23:0] view 0 direction cosine, signed Q1.22
 0x0024    ``SIN0``             RW      0x0         [23:0] view 0 direction sine, signed Q1.22
-0x0028    ``COS_STEP``         RW      0x0         [23:0] rotation per view, cosine, Q1.22
-0x002C    ``SIN_STEP``         RW      0x0         [23:0] rotation per view, sine, Q1.22
+0x0028    ``COS_STEP``         RW      0x0         [23:0] rotation per view, cosine, signed Q1.22
+0x002C    ``SIN_STEP``         RW      0x0         [23:0] rotation per view, sine, signed Q1.22
 0x0030    ``STALE_SAMPLES``    RO      0x0         [15:0] saturating count
 0x0034    ``TAG_ERRORS``       RO      0x0         [15:0] saturating count
 0x0038    ``WINDOW_CLIPS``     RO      0x0         [15:0] saturating count of clipped windows
-0x003C    ``RECORDS``          RO      0x0         [31:0] records sent, wrapping
+0x003C    ``RECORDS``          RO      0x0         [31:0] records taken on the result port,
+                                                    wrapping
 0x0040    ``NEXT_ORIGIN_X``    RW      0x0         [23:0] tile origin x, signed, length units
-0x0044    ``NEXT_ORIGIN_Y``    RW      0x0         [23:0] tile origin y
-0x0048    ``NEXT_STEP_I_X``    RW      0x0         [23:0] radial pixel step a, x
-0x004C    ``NEXT_STEP_I_Y``    RW      0x0         [23:0] radial pixel step a, y
-0x0050    ``NEXT_STEP_J_X``    RW      0x0         [23:0] line step b, x
-0x0054    ``NEXT_STEP_J_Y``    RW      0x0         [23:0] line step b, y
+0x0044    ``NEXT_ORIGIN_Y``    RW      0x0         [23:0] tile origin y, signed
+0x0048    ``NEXT_STEP_I_X``    RW      0x0         [23:0] radial pixel step a, x, signed
+0x004C    ``NEXT_STEP_I_Y``    RW      0x0         [23:0] radial pixel step a, y, signed
+0x0050    ``NEXT_STEP_J_X``    RW      0x0         [23:0] line step b, x, signed
+0x0054    ``NEXT_STEP_J_Y``    RW      0x0         [23:0] line step b, y, signed
 0x0080    ``FILTER[0..15]``    RW      0x0         [15:0] ramp filter coefficient h_k, signed;
                                                     h_k at 0x0080 + 4 k
 0x0100    ``HARDEN[0..31]``    RW      0x0         [15:0] segment base, unsigned; [31:16] slope,
                                                     signed; segment s at 0x0100 + 4 s
 0x1000    ``CHANNEL[0..511]``  RW      none        Two words per channel c at 0x1000 + 8 c:
                                                     low word [15:0] offset, [31:16] gain;
-                                                    high word [15:0] weight, [31:16] spare
-========  ===================  ======  ==========  ===========================================
+                                                    high word [15:0] weight, [31:16] spare,
+                                                    stored and read back
+========  ===================  ======  ==========  ==============================================
 
 Signed 24-bit fields are sign-extended from bit 23 on reads. The channel table
 is a memory without reset; its contents are undefined after power-up and kept
 through both resets.
+
+In ``STATUS``, WAIT_GEOMETRY is 1 while ``ENABLE`` is set and the block waits
+for a committed geometry, at a run's start or a tile change. WAIT_WINDOW is 1
+while the next view is ready and the current view has issued its slots, but
+the next window is incomplete. The tile and view fields are 0 after a core
+reset and are kept after a run until the next view starts.
 
 ``CTRL.CLEAR_COUNTS`` clears ``STALE_SAMPLES``, ``TAG_ERRORS``,
 ``WINDOW_CLIPS`` and ``RECORDS``. A count incremented in the same cycle as the
@@ -255,8 +279,9 @@ Configuration write during a run       Refused with ERROR, configuration unchang
 ``COMMIT`` write and the block taking  The block clears ``COMMIT`` in the cycle it takes
 it in the same cycle                   the geometry; a write of 1 in that cycle sets it
                                        again and commits the same registers once more
-``CTRL.ENABLE`` clear during a tile    The current tile completes; a committed next tile
-                                       stays committed and is not taken
+``CTRL.ENABLE`` clear during a tile    The current tile completes, and a next tile
+                                       already taken completes too. A committed next
+                                       tile stays committed and is not taken
 Bank port A, fitter and lanes          Never meet: the fitter reads only in cycles the
                                        lanes leave free (specification, section 4.3)
 Bank write and read of one word        Never in one cycle; each pixel is updated once
@@ -294,7 +319,7 @@ Bits        Field         Description
 ------------------------
 
 ``rst_n`` asserts asynchronously and is released inside through a two-stage
-synchronizer on ``clk``. Its minimum low time is 70 ns, which covers eight
+synchronizer on ``clk``. Its minimum low time is the longest of 70 ns, eight
 ``clk`` cycles and five ``hclk`` cycles, so that the fabric side sees the
 reset before the core leaves it. While the core domain is in reset,
 ``proj_ready``, ``win_valid`` and ``res_valid`` are low, and the AHB slave
@@ -312,11 +337,12 @@ cycles after ``rst_n`` falls therefore always receives ERROR. A channel-table
 write that receives ERROR may or may not have taken effect.
 
 The core domain takes its first request in the cycle after its third ``clk``
-edge after ``rst_n`` rises. The fabric side sees the core out of reset 31 to
-51 ns after that edge, so an AHB transfer in the first four ``hclk`` cycles
-after it still receives ERROR. After the reset the core
-side takes no request that was raised before it, and waits to see the request
-low first.
+edge after ``rst_n`` rises. The fabric side sees the core out of reset at the
+second ``hclk`` edge after the core's third ``clk`` edge, 30 to 52 ns after
+``rst_n`` rises at the nominal clocks. A transfer whose address phase is
+sampled at or before that ``hclk`` edge receives ERROR, and a later one is
+served. After the reset the core side takes no request that was raised before
+it, and waits to see the request low first.
 
 6.2 Fabric reset ``hresetn``
 ----------------------------
@@ -330,4 +356,5 @@ response is lost; one that had not is dropped. A transfer has reached the core
 domain once the core side has taken its request, which it does only while it
 sees the fabric side out of reset. After the reset the fabric side accepts a
 transfer only once the core side reports that it is idle and has seen the
-reset, so the first transfer after a fabric reset takes 13 to 14 wait states.
+reset. The wait states of the first transfer after a fabric reset are given
+in section 4.1.
