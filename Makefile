@@ -313,7 +313,7 @@ eco-bench: eco-src
 
 # The test command of the README.
 ci: model bench coverage mutants check-latency eco-bench eco-fault-locked metal-bench metal-fault-locked \
-    lp-bench lp-fault-locked flow-ci early lp-early
+    reset-bench reset-fault lp-bench lp-fault-locked flow-ci early lp-early
 
 # ==============================================================================
 # Hand-off views
@@ -444,20 +444,31 @@ signoff:
 	  result=$(BRANCH_DIR)/release ; settings="" ; label="" ; own $(OWN_CHECKS) ; \
 	  signoff run $(SIGNOFF_CONFIG) -j 5 $(SIGNOFF_FLAGS) || echo "signoff" >> $$result.failed ; \
 	} ; \
+	reset () { \
+	  result=$(BRANCH_DIR)/reset ; \
+	  if ! $(MAKE) --no-print-directory reset-final ; then echo "reset:build" >> $$result.failed ; return ; fi ; \
+	  settings="$(RESET_SETTINGS)" ; label="reset:" ; own $(OWN_CHECKS) ; \
+	  settings="" ; own $(RESET_START_CHECKS) ; \
+	  signoff run $(RESET_CONFIG) -j 6 $(SIGNOFF_FLAGS) || echo "reset:signoff" >> $$result.failed ; \
+	  settings="$(RESET_SETTINGS) ABSTRACT_START=$(METAL_FLOW)" ; \
+	  if $(MAKE) --no-print-directory $(RESET_SETTINGS) handoff ; then own $(HANDOFF_CHECKS) check-abstract-change ; \
+	  else echo "reset:handoff" >> $$result.failed ; fi ; \
+	} ; \
 	metal () { \
 	  result=$(BRANCH_DIR)/metal ; \
-	  if ! $(MAKE) --no-print-directory metal-final ; then echo "metal:build" >> $$result.failed ; return ; fi ; \
+	  if ! $(MAKE) --no-print-directory metal-final ; then \
+	    echo "metal:build" >> $$result.failed ; echo "reset:build" >> $(BRANCH_DIR)/reset.failed ; return ; \
+	  fi ; \
+	  reset > $(BRANCH_DIR)/reset.log 2>&1 & \
 	  settings="$(METAL_SETTINGS)" ; label="metal:" ; own $(OWN_CHECKS) ; \
 	  settings="" ; own $(METAL_START_CHECKS) ; \
 	  signoff run $(METAL_CONFIG) -j 6 $(SIGNOFF_FLAGS) || echo "metal:signoff" >> $$result.failed ; \
-	  settings="$(METAL_SETTINGS)" ; \
-	  if $(MAKE) --no-print-directory $(METAL_SETTINGS) handoff ; then own $(HANDOFF_CHECKS) check-abstract-change ; \
-	  else echo "metal:handoff" >> $$result.failed ; fi ; \
+	  wait ; \
 	} ; \
 	eco () { \
 	  result=$(BRANCH_DIR)/eco ; \
 	  if ! $(MAKE) --no-print-directory eco-final ; then \
-	    echo "eco:build" >> $$result.failed ; echo "metal:build" >> $(BRANCH_DIR)/metal.failed ; return ; \
+	    echo "eco:build" >> $$result.failed ; echo "metal:build reset:build" >> $(BRANCH_DIR)/metal.failed ; return ; \
 	  fi ; \
 	  metal > $(BRANCH_DIR)/metal.log 2>&1 & \
 	  settings="$(ECO_SETTINGS)" ; label="eco:" ; own $(OWN_CHECKS) ; \
@@ -478,10 +489,10 @@ signoff:
 	  release > $(BRANCH_DIR)/release.log 2>&1 & \
 	  eco > $(BRANCH_DIR)/eco.log 2>&1 & \
 	else \
-	  echo "build" >> $(BRANCH_DIR)/release.failed ; echo "eco:build metal:build" >> $(BRANCH_DIR)/eco.failed ; \
+	  echo "build" >> $(BRANCH_DIR)/release.failed ; echo "eco:build metal:build reset:build" >> $(BRANCH_DIR)/eco.failed ; \
 	fi ; \
 	wait ; \
-	for branch in flow release eco metal lp ; do \
+	for branch in flow release eco metal reset lp ; do \
 	  echo "==== $$branch branch" ; cat $(BRANCH_DIR)/$$branch.log 2>/dev/null || echo "no log" ; \
 	done ; \
 	opened=$$(cat $(BRANCH_DIR)/*.open 2>/dev/null | tr '\n' ' ' || true) ; \
@@ -730,21 +741,125 @@ check-held-wires:
 	$(PYTHON) scripts/check_held_wires.py --start $(ECO_FLOW)/final.def --final $(METAL_FLOW)/final.def \
 	  --edits $(METAL_FLOW)/edits.txt | tee $(METAL_DIR)/check_held_wires.txt
 
-# The abstract of 1.1's layout, written as the views write it, against that
-# of 1.2, which the chip keeps
-ABSTRACT_ECO := $(METAL_DIR)/abstract_eco
+# The abstract of the layout that a metal ECO starts from (1.1's for 1.2),
+# written as the views write it, against that of the ECO, which the chip keeps
+ABSTRACT_START ?= $(ECO_FLOW)
+ABSTRACT_ECO   := $(BUILD_DIR)/abstract_start
 
 check-abstract-change:
 	rm -rf $(ABSTRACT_ECO) && mkdir -p $(ABSTRACT_ECO)
-	FLOW_DIR=$(ECO_FLOW) HANDOFF_DIR=$(ABSTRACT_ECO) openroad -no_init -exit -log $(ABSTRACT_ECO)/handoff.log flow/handoff.tcl
+	FLOW_DIR=$(ABSTRACT_START) HANDOFF_DIR=$(ABSTRACT_ECO) openroad -no_init -exit -log $(ABSTRACT_ECO)/handoff.log flow/handoff.tcl
 	openroad -python -no_init -exit scripts/antenna_lef.py --lef $(ABSTRACT_ECO)/fanbeam.lef \
-	  --database $(ECO_FLOW)/final.odb --output $(ABSTRACT_ECO)/fanbeam.lef
+	  --database $(ABSTRACT_START)/final.odb --output $(ABSTRACT_ECO)/fanbeam.lef
 	diff $(ABSTRACT_ECO)/fanbeam.lef $(HANDOFF_DIR)/fanbeam.lef \
-	  && echo "PASS the abstract of 1.2 equals that of 1.1 line for line"
+	  && echo "PASS the abstract equals that of $(ABSTRACT_START)/final.odb line for line"
 
 # Release 1.1's views, from its layout and its sign-off run
 handoff-eco:
 	$(MAKE) --no-print-directory $(ECO_SETTINGS) HANDOFF_DIR=$(BUILD_DIR)/handoff_eco handoff
+
+# ==============================================================================
+# Release 1.3 metal ECO
+# ==============================================================================
+
+.PHONY: reset-src reset-bench reset-fault reset-synth reset-edit reset-route reset-final check-reset-start \
+        check-reset-wires
+
+# The second metal ECO starts from release 1.2's final database. Its RTL and
+# bench are patched copies, and it reuses the wiring and final stages of 1.2.
+RESET_DIR      := $(BUILD_DIR)/reset
+RESET_SRC      := $(RESET_DIR)/src
+RESET_FLOW     := $(RESET_DIR)/flow
+RESET_PATCHES  := $(METAL_PATCHES) eco/reset/rtl.patch eco/reset/bench.patch
+RESET_PLATFORM := $(RESET_FLOW)/platform/ihp-sg13g2
+RESET_CONFIG   := signoff/fanbeam_reset.toml
+RESET_ENV      := env FLOW_DIR=$(RESET_FLOW) PLATFORM_DIR=$(RESET_PLATFORM)
+RESET_LEFS     := $(RESET_PLATFORM)/lef/sg13g2_tech.lef $(RESET_PLATFORM)/lef/sg13g2_stdcell.lef \
+                  $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+# Release 1.2's final database as run 21 built it from the 1.1 database that
+# check-metal-start holds to run 15's
+RESET_START_SHA256 := pending
+
+check-reset-start:
+	@found=$$(sha256sum $(METAL_FLOW)/final.odb | cut -d' ' -f1) ; \
+	if [ "$$found" = "$(RESET_START_SHA256)" ] ; then echo "PASS $(METAL_FLOW)/final.odb is release 1.2's (run 21)" ; \
+	else echo "FAIL $(METAL_FLOW)/final.odb has sha256 $$found, release 1.2's is $(RESET_START_SHA256)" ; exit 1 ; fi
+
+reset-src: $(RESET_SRC)/src.stamp
+
+$(RESET_SRC)/src.stamp: $(RESET_PATCHES) FORCE
+	@mkdir -p $(RESET_SRC)
+	$(STAMP) $@ -i $(RESET_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) -o $(RESET_SRC)/rtl/control_regs.sv -- bash -c ' \
+	  rm -rf $(RESET_SRC)/rtl $(RESET_SRC)/tb && cp -r rtl tb $(RESET_SRC)/ && \
+	  for patch in $(RESET_PATCHES) ; do patch -p1 -s --batch --no-backup-if-mismatch -F 0 -d $(RESET_SRC) < $$patch || exit 1 ; done'
+
+# The patched RTL and bench, as the ECO's sign-off reads them, and the planted
+# fault, which the patched bench must catch
+reset-bench: reset-src
+	signoff run $(RESET_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/reset_bench
+
+reset-fault: reset-src
+	signoff run $(RESET_CONFIG) --only faults -j 4 --out $(SIGNOFF_OUT)/reset_fault
+
+reset-synth: reset-src
+	$(MAKE) --no-print-directory FLOW_DIR=$(RESET_FLOW) DESIGN_JSON=eco/reset/design.json synth
+
+# The stage rules stand only where FLOW_DIR is the release's, since the
+# checks of the ECO's layout run with FLOW_DIR set to its folder.
+ifneq ($(FLOW_DIR),$(RESET_FLOW))
+
+$(RESET_FLOW)/m1_edit.stamp: $(METAL_FLOW)/final.stamp reset-synth eco/reset/rewire.py eco/metal/rewire.py FORCE
+	@mkdir -p $(RESET_FLOW)/logs $(RESET_FLOW)/reports
+	$(STAMP) $@ -i $(METAL_FLOW)/final.odb eco/reset/rewire.py eco/metal/rewire.py \
+	  -o $(RESET_FLOW)/m1_edit.odb $(RESET_FLOW)/m1_edit.def $(RESET_FLOW)/edits.txt -- bash -o pipefail -c ' \
+	  openroad -python -no_init -exit eco/reset/rewire.py --database $(METAL_FLOW)/final.odb \
+	    --output $(RESET_FLOW)/m1_edit.odb --def $(RESET_FLOW)/m1_edit.def --edits $(RESET_FLOW)/edits.txt \
+	    --report $(RESET_FLOW)/reports/m1_edit.rpt 2>&1 | tee $(RESET_FLOW)/logs/m1_edit.log'
+
+reset-edit: $(RESET_FLOW)/m1_edit.stamp
+
+# Only the changed nets are routed, among 1.2's wires
+$(RESET_FLOW)/m2_route.stamp: $(RESET_FLOW)/m1_edit.stamp eco/metal/route.py eco/metal/wires.py FORCE
+	@mkdir -p $(RESET_FLOW)/route
+	$(STAMP) $@ -i $(RESET_FLOW)/m1_edit.odb $(RESET_FLOW)/m1_edit.def $(RESET_FLOW)/edits.txt \
+	  eco/metal/route.py eco/metal/wires.py $(RESET_LEFS) -o $(RESET_FLOW)/m2_route.odb -- bash -o pipefail -c ' \
+	  openroad -python -no_init -exit eco/metal/route.py --def $(RESET_FLOW)/m1_edit.def --lef $(RESET_LEFS) \
+	    --edits $(RESET_FLOW)/edits.txt --start $(RESET_FLOW)/m1_edit.odb --output $(RESET_FLOW)/m2_route.odb \
+	    --work $(RESET_FLOW)/route --report $(RESET_FLOW)/reports/m2_route.rpt --threads $(ROUTE_THREADS) \
+	    2>&1 | tee $(RESET_FLOW)/logs/m2_route.log'
+
+reset-route: $(RESET_FLOW)/m2_route.stamp
+
+$(RESET_FLOW)/final.stamp: $(RESET_FLOW)/m2_route.stamp eco/metal/final.tcl flow/spef.tcl $(STAGE_INPUTS) FORCE
+	$(STAMP) $@ -i $(RESET_FLOW)/m2_route.odb eco/metal/final.tcl flow/spef.tcl $(STAGE_INPUTS) \
+	  -o $(RESET_FLOW)/final.odb $(RESET_FLOW)/final.gds $(RESET_FLOW)/final.v $(RESET_FLOW)/final.spef \
+	  $(RESET_FLOW)/final_slow.spef $(RESET_FLOW)/final_fast.spef -- \
+	  $(RESET_ENV) $(OPENROAD) -log $(RESET_FLOW)/logs/final.log eco/metal/final.tcl
+
+# Reference netlist of the equivalence check: 1.2's reference with the
+# modules that this patch changes from the synthesis of 1.3's RTL
+$(RESET_FLOW)/reference.stamp: $(METAL_FLOW)/reference.stamp reset-synth eco/metal/reference.py eco/reset/rtl.patch FORCE
+	$(STAMP) $@ -i $(METAL_FLOW)/reference.v $(RESET_FLOW)/1_synth.v eco/metal/reference.py eco/reset/rtl.patch \
+	  -o $(RESET_FLOW)/reference.v -- $(PYTHON) eco/metal/reference.py --base $(METAL_FLOW)/reference.v \
+	  --patched $(RESET_FLOW)/1_synth.v --patch eco/reset/rtl.patch --output $(RESET_FLOW)/reference.v
+
+endif
+
+reset-final: $(RESET_FLOW)/final.stamp $(RESET_FLOW)/reference.stamp
+
+# Settings that point the checks and the views at the ECO's layout
+RESET_SETTINGS = FLOW_DIR=$(RESET_FLOW) DESIGN_JSON=eco/reset/design.json FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb \
+                 SCAN_REPORT=$(ECO_FLOW)/reports/e2_route.rpt SIGNOFF_NAME=fanbeam_reset \
+                 SIGNOFF_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib -o $(RESET_FLOW)/final.stamp
+
+RESET_START_CHECKS := check-reset-start check-reset-wires
+
+# Every net that no edit names keeps its pins and wiring, clock nets included
+check-reset-wires:
+	$(PYTHON) scripts/check_held_wires.py --start $(METAL_FLOW)/final.def --final $(RESET_FLOW)/final.def \
+	  --edits $(RESET_FLOW)/edits.txt | tee $(RESET_DIR)/check_held_wires.txt
 
 # ==============================================================================
 # Release 2.0
@@ -758,7 +873,7 @@ handoff-eco:
 LP_DIR      := $(BUILD_DIR)/lp
 LP_SRC      := $(LP_DIR)/src
 LP_FLOW     := $(LP_DIR)/flow
-LP_PATCHES  := $(METAL_PATCHES) lp/rtl.patch
+LP_PATCHES  := $(RESET_PATCHES) lp/rtl.patch
 LP_CONFIG   := signoff/fanbeam_lp.toml
 LP_SDC      := $(LP_DIR)/flow.sdc
 
@@ -827,4 +942,4 @@ lp-final: lp-src $(LP_SDC)
 
 # Release 1.2's views, from its layout and its sign-off run
 handoff-metal:
-	$(MAKE) --no-print-directory $(METAL_SETTINGS) handoff
+	$(MAKE) --no-print-directory $(METAL_SETTINGS) HANDOFF_DIR=$(BUILD_DIR)/handoff_metal handoff

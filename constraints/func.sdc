@@ -30,10 +30,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     # reset synchronizer is in use and the clock gates follow their enables.
     set_case_analysis 0 [get_ports {test_mode scan_en}]
 } else {
-    # The flow's own reading: the test pins are static in operation and are
-    # timed at the 50 ns shift period in the shift mode, so only their hold is
-    # repaired here, and the repair spends no buffers on their setup at the
-    # core period.
+    # The flow's own reading: the test pins are static in operation. scan_en
+    # is timed at the 50 ns shift period in the shift mode, and test_mode is
+    # set before a test and held by case analysis in both modes, so only their
+    # hold is repaired here, and the repair spends no buffers on their setup
+    # at the core period.
     set_false_path -setup -from [get_ports {test_mode scan_en}]
 }
 

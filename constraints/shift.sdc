@@ -23,9 +23,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test pins
 # ------------------------------------------------------------------------------
 
-# Shift holds both test pins high: scan flops take SCD, the reset synchronizers
-# are bypassed to rst_n and the clock gates are open.
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+# test_mode is set before the test starts and held through it, so the reset
+# synchronizers stay bypassed to rst_n. scan_en is timed instead, on its paths
+# to every SCE pin and clock-gate enable.
+set_case_analysis 1 [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
 # Environment
@@ -100,6 +101,15 @@ set_input_delay  {*}$core -max 10.0 $scan_inputs
 set_input_delay  {*}$core -min  0.0 $scan_inputs
 set_output_delay {*}$core -max 10.0 $scan_outputs
 set_output_delay {*}$core -min  0.0 $scan_outputs
+
+# scan_en has the same tester budget. It reaches the flops and clock gates of
+# both domains, so it is timed against both clocks.
+set scan_enable [get_ports scan_en]
+
+set_input_delay  {*}$core   -max 10.0            $scan_enable
+set_input_delay  {*}$core   -min  0.0            $scan_enable
+set_input_delay  {*}$fabric -max 10.0 -add_delay $scan_enable
+set_input_delay  {*}$fabric -min  0.0 -add_delay $scan_enable
 
 # ------------------------------------------------------------------------------
 # Functional data between clk and hclk

@@ -71,16 +71,21 @@ Pins                                 Clock   Period   Max delay  Min       Drive
 ``ahb_*``, ``hresetn`` (in)          hclk    13.333   6.0 ns     0.0 ns    buf_2
 ``ahb_hreadyout``, ``hresp``,
 ``hrdata`` (out)                     hclk    13.333   6.0 ns     0.0 ns    20 fF
-``test_mode``, ``scan_en``,
 ``scan_in`` (in, func)               both    8.333    2.0 ns     0.0 ns    buf_2
 ``scan_in`` (in, shift)              clk     50.0     10.0 ns    0.0 ns    buf_2
+``scan_en`` (in, shift)              both    50.0     10.0 ns    0.0 ns    buf_2
 ``scan_out`` (out, shift)            clk     50.0     10.0 ns    0.0 ns    20 fF
+``test_mode`` (in)                   none    -        static     -         buf_2
 ``rst_n`` (in)                       none    -        8.0 ns     -         buf_2
 ===================================  ======  =======  =========  ========  ======
 
 The driver is ``sg13g2_buf_2`` on every input, and the load 20 fF on every
 output. ``rst_n`` is bounded by a maximum delay of 8.0 ns to every register
-it reaches, without clock latency, and has no hold check. The clock
+it reaches, without clock latency, and has no hold check. ``scan_en`` is 0
+in operation and is timed in the shift mode to every scan flop and clock
+gate. ``test_mode`` is set before a test and held through it, and is 0 in
+operation, so it is held by case analysis in both modes and timed in
+neither. The clock
 uncertainty is 0.25 ns (``clk``) and 0.40 ns (``hclk``) for setup and
 0.05 ns for hold, and the derates are 5% early and late on cells and nets.
 

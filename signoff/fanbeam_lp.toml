@@ -50,8 +50,11 @@ sdc  = ["constraints/shift.sdc"]
 # Macros
 # ------------------------------------------------------------------------------
 
+# The channel table's model fails a run when an enable changes other than at
+# a rising edge of its clock, which the kit's model does not check
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "eco/reset/channel_table.sv"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
