@@ -102,14 +102,14 @@ set_input_delay  {*}$core -min  0.0 $scan_inputs
 set_output_delay {*}$core -max 10.0 $scan_outputs
 set_output_delay {*}$core -min  0.0 $scan_outputs
 
-# scan_en has the same tester budget. It reaches the flops and clock gates of
-# both domains, so it is timed against both clocks.
+# scan_en has the same tester budget and, like the scan inputs, counts from
+# the clk registers. The hclk flops and gates that it also reaches are timed
+# from there across the two related clocks. Timed from the hclk registers as
+# well, it would meet clk flops about 0.5 ns before their clock arrives.
 set scan_enable [get_ports scan_en]
 
-set_input_delay  {*}$core   -max 10.0            $scan_enable
-set_input_delay  {*}$core   -min  0.0            $scan_enable
-set_input_delay  {*}$fabric -max 10.0 -add_delay $scan_enable
-set_input_delay  {*}$fabric -min  0.0 -add_delay $scan_enable
+set_input_delay  {*}$core -max 10.0 $scan_enable
+set_input_delay  {*}$core -min  0.0 $scan_enable
 
 # ------------------------------------------------------------------------------
 # Functional data between clk and hclk

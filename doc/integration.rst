@@ -73,7 +73,7 @@ Pins                                 Clock   Period   Max delay  Min       Drive
 ``hrdata`` (out)                     hclk    13.333   6.0 ns     0.0 ns    20 fF
 ``scan_in`` (in, func)               both    8.333    2.0 ns     0.0 ns    buf_2
 ``scan_in`` (in, shift)              clk     50.0     10.0 ns    0.0 ns    buf_2
-``scan_en`` (in, shift)              both    50.0     10.0 ns    0.0 ns    buf_2
+``scan_en`` (in, shift)              clk     50.0     10.0 ns    0.0 ns    buf_2
 ``scan_out`` (out, shift)            clk     50.0     10.0 ns    0.0 ns    20 fF
 ``test_mode`` (in)                   none    -        static     -         buf_2
 ``rst_n`` (in)                       none    -        8.0 ns     -         buf_2
