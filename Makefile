@@ -780,7 +780,7 @@ RESET_LEFS     := $(RESET_PLATFORM)/lef/sg13g2_tech.lef $(RESET_PLATFORM)/lef/sg
 
 # Release 1.2's final database as run 21 built it from the 1.1 database that
 # check-metal-start holds to run 15's
-RESET_START_SHA256 := pending
+RESET_START_SHA256 := 5fa1b1510fb64f9cf8b7bb4736f8e990405ce0b4def5a66b7e32e0d8cd71d370
 
 check-reset-start:
 	@found=$$(sha256sum $(METAL_FLOW)/final.odb | cut -d' ' -f1) ; \
@@ -820,14 +820,17 @@ $(RESET_FLOW)/m1_edit.stamp: $(METAL_FLOW)/final.stamp reset-synth eco/reset/rew
 
 reset-edit: $(RESET_FLOW)/m1_edit.stamp
 
-# Only the changed nets are routed, among 1.2's wires
+# Only the changed nets are routed, among 1.2's wires. The core reset nets
+# are routed again whole, since one runs over the reset pin of pin_wen's
+# register on Metal2, which the tie net now takes (a trimmed trial route left
+# three Metal2 shorts there).
 $(RESET_FLOW)/m2_route.stamp: $(RESET_FLOW)/m1_edit.stamp eco/metal/route.py eco/metal/wires.py FORCE
 	@mkdir -p $(RESET_FLOW)/route
 	$(STAMP) $@ -i $(RESET_FLOW)/m1_edit.odb $(RESET_FLOW)/m1_edit.def $(RESET_FLOW)/edits.txt \
 	  eco/metal/route.py eco/metal/wires.py $(RESET_LEFS) -o $(RESET_FLOW)/m2_route.odb -- bash -o pipefail -c ' \
 	  openroad -python -no_init -exit eco/metal/route.py --def $(RESET_FLOW)/m1_edit.def --lef $(RESET_LEFS) \
 	    --edits $(RESET_FLOW)/edits.txt --start $(RESET_FLOW)/m1_edit.odb --output $(RESET_FLOW)/m2_route.odb \
-	    --work $(RESET_FLOW)/route --report $(RESET_FLOW)/reports/m2_route.rpt --threads $(ROUTE_THREADS) \
+	    --work $(RESET_FLOW)/route --report $(RESET_FLOW)/reports/m2_route.rpt --threads $(ROUTE_THREADS) --reroute-lost \
 	    2>&1 | tee $(RESET_FLOW)/logs/m2_route.log'
 
 reset-route: $(RESET_FLOW)/m2_route.stamp

@@ -1057,3 +1057,79 @@ endpoints, where the ECO rounds' repair strung chains of rebuffer cells,
 and the clock slew limit at the typical corner on 24 clock pins behind the
 ``sg13g2_buf_4`` leaves. The ECO rounds of 2.0 now repair without
 buffering.
+
+13. Release 1.3
+===============
+
+13.1 Reason
+-----------
+
+The channel table keeps its contents through a core reset (interface
+specification, sections 4.2 and 6.1). Its macro samples ``A_MEN``,
+``A_WEN`` and ``A_REN`` at the rising edge of ``A_CLK``, and its Liberty
+checks them there: for a falling enable at the slow corner, about 0.45 to
+0.53 ns of setup and 0.29 to 0.38 ns of hold at moderate slews. In release
+1.2 the three enable registers cleared on the falling edge of ``rst_n``,
+which may come at any point of the ``clk`` cycle. During a run the table is
+read for every accepted sample, so the enables are high at about every
+other edge, and about one core reset in twenty asserted during a run fell
+inside that window and could cut an access. Neither the kit's simulation
+model nor sign-off saw it, since ``rst_n`` is bounded only by a maximum
+delay without a clock reference.
+
+The shift mode held ``scan_en`` at 1 by case analysis, as the functional
+mode holds it at 0, so no path from ``scan_en`` to a scan flop or a clock
+gate was timed in either mode.
+
+Release 1.3 mends both on 1.2's layout, in metal and via layers only.
+
+13.2 Function
+-------------
+
+The RTL change is a patch after release 1.2's. The channel table's enable
+registers have no reset. A core reset clears the linearizer's read request
+and the bridge's transfer at once, so the enables load 0 at the first
+``clk`` edge of the reset, and every change of a macro enable comes from a
+register clocked by ``clk``, timed by sign-off against the macro's setup
+and hold. The window and bank macros keep their asynchronously cleared
+enables, since their contents are undefined after a core reset. Every port
+behaves as in 1.2, cycle for cycle, and release 2.0's RTL carries the same
+patch.
+
+The bench's core reset run pulses ``rst_n`` for its minimum low time from
+a random picosecond of a ``clk`` cycle, twelve times in the cycle in which
+the linearizer reads the table for an accepted sample and sixteen times in
+host writes to the table, and then reads the whole table back. A word whose
+write was answered ERROR may hold its old or its new value, and every other
+word must hold the value written. The channel table's simulation model in
+the sign-off configuration fails a run when an enable changes other than
+at a rising edge of its clock. The planted fault, the enable registers
+cleared by ``rst_n`` again, fails the core reset and reset sweep runs.
+
+The first ``clk`` edge after ``rst_n`` falls samples requests that the
+asynchronous clear is removing, so at that edge the enable registers act
+as synchronizers. They settle within the cycle, ahead of the edge at which
+the macro samples them, but a host write in flight at that edge can leave
+the enables and the address and data registers settled on different
+sides, and the write can then land at a wrong address or with a mixed
+word. Zero-delay simulation cannot show this, and the design does not
+exclude it.
+
+13.3 Method
+-----------
+
+The start is release 1.2's final database, which ``make`` rebuilds and a
+start check holds to its sha256. A scripted stage finds the three enable
+registers by name and moves each one's reset pin from the core reset tree
+to the nearest tie-high cell of the table's address and data registers,
+which have no reset, as synthesis ties a register without reset. Only the
+changed nets are routed, by release 1.2's scratch-session stage, and no
+cell is added, removed, resized or moved.
+
+In the shift mode only ``test_mode`` stays on case analysis, since it is
+set before a test and held through it. ``scan_en`` is timed with the tester
+budget of the scan inputs, 10 ns of the 50 ns cycle, counted like theirs
+from the ``clk`` registers, on its paths to every scan flop and clock gate
+of both domains. Counted from the ``hclk`` registers as well, it missed
+hold by up to 0.068 ns on ten ``clk`` flops at the fast corner, since
+``hclk`` arrives about 0.5 ns earlier than ``clk``.

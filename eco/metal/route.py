@@ -71,6 +71,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--layers", default="Metal2-Metal5")
+    parser.add_argument("--reroute-lost", action="store_true",
+                        help="route the nets that lose a pin again whole instead of trimming them")
     args = parser.parse_args()
     started = time.time()
 
@@ -91,11 +93,13 @@ def main():
     # Nets that only lose a pin keep their wiring less the branch to it. A net
     # that gains a pin is routed again whole, since the router joins pins and
     # not wires. So is a spare group's tie net, which runs over the pins of the
-    # group's cells that the patch now uses.
+    # group's cells that the patch now uses. With --reroute-lost every net that
+    # loses a pin is routed again too, for wiring that runs over a pin that
+    # another net now takes.
     ties = {name for name in lost
             if any(iterm.isOutputSignal() and iterm.getInst().getMaster().getName() == "sg13g2_tielo"
                    for iterm in block.findNet(name).getITerms())}
-    rerouted = sorted(set(gained) | ties)
+    rerouted = sorted(set(gained) | ties | (set(lost) if args.reroute_lost else set()))
     trimmed = sorted(set(lost) - set(rerouted))
     missing = set(rerouted + trimmed) - set(routing)
     if missing:
