@@ -11,7 +11,7 @@ fanbeam,period_ns,8.333
 fanbeam,power_mw,74.1495
 fanbeam,setup_slack_ns,0.098942
 fanbeam,synth_cells,85877
-fanbeam,timed_endpoints,43228
+fanbeam,timed_endpoints,52732
 fanbeam,wire_length_um,4.75268e+06
 fanbeam_eco,bench_cycles_per_view,1024
 fanbeam_eco,cell_area_um2,1.41585e+06
