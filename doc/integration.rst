@@ -248,10 +248,12 @@ does, by a maximum delay of 8.0 ns from the pin to every register it
 reaches, without clock latency (section 3).
 
 From release 1.2 a model of the shift mode is delivered too, written from
-fanbeam_shift.sdc with both test pins held high. Its library is named
+fanbeam_shift.sdc with ``test_mode`` held high. Its library is named
 ``fanbeam_shift_<corner>``, and its arcs are those that the block times in
 shift: ``scan_in[3]`` starts its chain at an ``hclk`` flop and has its
-setup and hold arcs to ``hclk``, every other scan input to ``clk``. The
+setup and hold arcs to ``hclk``, every other scan input to ``clk``. From
+release 1.3 ``scan_en`` has setup and hold arcs to both clocks, since it
+reaches the scan flops and clock gates of both domains. The
 cells check D and the scan input alike, so its arcs lie within 0.4 ps of
 the func model's, and what makes shift differ (the 50 ns period, the two
 clocks on one tester edge, the 1.5 ns setup uncertainty) is in the chip's
@@ -398,3 +400,49 @@ register sits 805 um from the west edge, where 1.0's ``win_valid``
 register sat 430 um from it. ``win_valid`` has 3.15 ns of setup slack on
 its 3.3 ns budget at the slow corner, against 3.46 ns in 1.0 and 0.84 ns in
 1.1.
+
+12. Changes from 1.2
+====================
+
+Release 1.3 is a metal-only ECO on release 1.2's layout (specification,
+section 13). The channel table's enable registers have no asynchronous
+clear, so a core reset changes the table's enables only at ``clk`` edges,
+and the shift mode times ``scan_en``. The masks of Metal1 to Metal5 and
+Via1 to Via4 change (nine masks), and every base layer, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 stay as they were. The following table
+gives what the chip must read again and what stays, measured between 1.2's
+views and 1.3's, both written in run 21 by the same scripts and SDCs.
+1.2's were written with the flow's extraction in place of sign-off's, which
+only the SPEF and SDC views take, since 1.2's sign-off did not run there.
+
+=============================  ==============  ==========================================================
+View or figure                 Chip            Measured change from 1.2
+=============================  ==============  ==========================================================
+Outline, signal pins           stay            none: 2,472.00 x 1,648.08 um, 251 pins with the same
+                                               direction, use and shape
+Abstract (LEF)                 stays           none: equal to 1.2's line for line
+                                               (``check-abstract-change``)
+Base layers                    stay            the same 234,369 instances in the same places (sign-off
+                                               ``frozen``: no cell added, removed, resized or moved)
+Clock insertion                stays           mean over all sinks within 0.001 ns of 1.2's (run 17) at
+                                               every corner (``clk`` slow 1.985 ns, ``hclk``
+                                               0.695 ns); the clock nets keep their wiring
+GDS                            read again      new wiring of 4 nets on Metal1 to Metal5 and Via1 to
+                                               Via4; no shape on TopVia2 or TopMetal2
+Netlist                        read again      3 connection edits on 4 nets: the reset pins of the
+                                               three enable registers move from the core reset tree
+                                               to two tie-high cells
+SPEF, three corners            read again      new extraction; the 4 nets and the coupling of their
+                                               neighbours differ
+Timing models                  read again      func models: the same 251 pins and 684 arcs, values
+                                               within 0.006 ns (``win_ready`` setup at the slow
+                                               corner); shift models: ``scan_en`` gains setup and
+                                               hold arcs to ``clk`` and ``hclk``
+Shift constraints              read again      ``scan_en`` timed with 10 ns of input delay from the
+                                               ``clk`` registers, ``test_mode`` alone held at 1
+=============================  ==============  ==========================================================
+
+In 1.3's shift model at the slow corner, ``scan_en`` has a setup of 6.15 ns
+(rise) and 5.27 ns (fall) and a hold of 0.57 ns and 0.68 ns to ``clk``.
+The chip's test logic must drive it within these, as it drives the scan
+inputs.

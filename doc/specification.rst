@@ -1133,3 +1133,19 @@ from the ``clk`` registers, on its paths to every scan flop and clock gate
 of both domains. Counted from the ``hclk`` registers as well, it missed
 hold by up to 0.068 ns on ten ``clk`` flops at the fast corner, since
 ``hclk`` arrives about 0.5 ns earlier than ``clk``.
+
+13.4 Sign-off
+-------------
+
+The sign-off of run 21 passes in both modes at every corner, with the same
+setup and hold slack as 1.2 in the functional mode (+0.053 ns at the slow
+corner, +0.030 ns at the fast corner) and +0.423 ns of hold on the
+``scan_en`` paths at the fast corner in the shift mode. Its equivalence
+check compares the layout with 1.2's reference netlist in which
+``control_regs``, the only module that the patch changes, is taken from the
+synthesis of 1.3's RTL. The three reset pins move to two tie-high cells 23
+to 57 um away, and four nets are routed again: the two tie nets and the two
+core reset nets. The reset nets are routed whole rather than trimmed,
+because one of them runs over the reset pin of ``pin_wen``'s register on
+Metal2, and a trimmed route left three shorts there.
+

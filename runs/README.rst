@@ -47,6 +47,9 @@ Run    Commit     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 20     c0466ec    2.0 first full    -2.465    -5.095    +0.032     0         0      1,393,149   run20_lp_first_pass.rst
                   pass, sign-off
                   with misses
+21     58ea1ee    1.3 metal ECO,    +0.053    0.000     +0.030     n/a       0      1,415,845   run21_reset_eco.rst
+                  sign-off, PASS,
+                  recorded
 =====  =========  ================  ========  ========  =========  ========  =====  ==========  ====================================
 
 Runs 1 and 3 ran on RTL that was not committed on its own. Run 1 had neither
@@ -91,7 +94,12 @@ power with the workload's activity (its record names each variant), so
 its WNS and area are those of the kept variant at placement, before the
 tree. Run 20 is release 2.0's first full pass on the working build, with
 sign-off's figures on its final layout; its area is the final database's
-standard-cell area.
+standard-cell area. Run 21 rebuilt releases 1.0 to 1.2 on a new machine and
+signed off release 1.3's metal ECO on the working build; its figures are
+sign-off's, and overflow is n/a because only four nets were routed, in a
+scratch session. Its sign-off of 1.0 with ``--record`` renewed 1.0's rows
+of runs/signoff.csv, in which only ``timed_endpoints`` moved, since the
+shift mode now times ``scan_en``.
 
 runs/signoff.csv is generated, not edited. ``make signoff
 SIGNOFF_FLAGS=--record`` has ``signoff run --record`` write it with the

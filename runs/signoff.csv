@@ -41,3 +41,17 @@ fanbeam_metal,setup_slack_ns,0.052919
 fanbeam_metal,synth_cells,86093
 fanbeam_metal,timed_endpoints,43240
 fanbeam_metal,wire_length_um,4.78974e+06
+fanbeam_reset,bench_cycles_per_view,1024
+fanbeam_reset,cell_area_um2,1.41585e+06
+fanbeam_reset,core_area_um2,3.9496e+06
+fanbeam_reset,die_area_um2,4.07405e+06
+fanbeam_reset,excepted_endpoints,4731
+fanbeam_reset,exceptions,12
+fanbeam_reset,hold_slack_ns,0.030493
+fanbeam_reset,max_delays_ns,8
+fanbeam_reset,period_ns,8.333
+fanbeam_reset,power_mw,75.274
+fanbeam_reset,setup_slack_ns,0.052919
+fanbeam_reset,synth_cells,86118
+fanbeam_reset,timed_endpoints,52740
+fanbeam_reset,wire_length_um,4.78978e+06

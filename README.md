@@ -13,10 +13,19 @@ in IHP SG13G2 on a yield-approved cell list, with a 120 MHz core clock, a
 The RTL is frozen (specification, section 9.5). `make signoff` takes the
 design from a clean checkout to GDS, through three ECO rounds on the routed
 database, runs the complete sign-off with the project's own checks, and
-beside it builds release 1.1's ECO on that database and release 1.2's
-metal-only ECO on 1.1's, signs both off and builds and checks the hand-off
-views of 1.2's layout. From the start it also builds release 2.0's layout
-with 2.0's own flow, runs its own checks and signs it off.
+beside it builds release 1.1's ECO on that database, release 1.2's
+metal-only ECO on 1.1's and release 1.3's metal-only ECO on 1.2's, signs
+each off and builds and checks the hand-off views of 1.3's layout. From the
+start it also builds release 2.0's layout with 2.0's own flow, runs its own
+checks and signs it off.
+
+Release 1.3 is a metal-only ECO on release 1.2's layout. The channel
+table's enable registers lose their asynchronous clear, so that a core
+reset can no longer move the macro's enables between clock edges, and the
+shift mode times `scan_en` to every scan flop and clock gate. Run 21, on
+the working build rebuilt on this machine from the committed files, signed
+it off (section "Release 1.3" below). No release run from an empty build
+folder has been made for it yet.
 
 Release 2.0, a new layout of 1.2's function with 15% less power and its
 own outline, has its RTL frozen and its first full pass signed off with
@@ -27,38 +36,41 @@ Release 1.2 is a metal-only ECO on release 1.1's layout that makes the
 window request `win_valid` a register output again. Run 17, on commit
 6cae0c8 from an empty build folder, gave **SIGNOFF PASS** under the release
 bars, with the lock compared, for releases 1.0, 1.1 and 1.2, and every own
-check and hand-off check passed, so nothing stands in signoff/pending. That
-run is release 1.2. Release 1.1, an ECO on release 1.0's layout that
+check and hand-off check passed. That run is release 1.2, the last release
+made by a release run. Since release 1.3 the shift mode of every release's
+sign-off times `scan_en`, so the recorded figures of 1.1 and 1.2 stand in
+signoff/pending until their sign-offs are recorded again. Release 1.1, an ECO on release 1.0's layout that
 registers the window handshake, signs off on the kit's current cell views
 and adds spare cells, is run 15 (commit d1cead4), and release 1.0 is run 11
 (commit 609fc6b).
 
 ## Targets and results
 
-Figures come from run 17 on commit 6cae0c8, the release run of 1.2, from
+Figures come from run 21 on commit 58ea1ee, the working run of 1.3, from
+run 17 on commit 6cae0c8, the release run of 1.2, from
 run 15 on commit d1cead4, the release run of 1.1, and for release 1.0 from
 run 11 on commit 609fc6b (extracted parasitics, sign-off command and the
-project's own checks). Releases 1.1
-and 1.2 are timed on the kit's standard-cell views (revision 0.1.4) at
+project's own checks). Releases 1.1,
+1.2 and 1.3 are timed on the kit's standard-cell views (revision 0.1.4) at
 every corner, and release 1.0 on the flow scripts' platform copy (revision
 0.1.3). runs/README.rst names each run.
 
-| Target | Requirement | 1.2, run 17 | 1.1, run 15 | 1.0, run 11 | Source |
-|---|---|---|---|---|---|
-| Core clock | 120 MHz, slow corner | setup WNS +0.053 ns, no endpoint misses | +0.050 ns | +0.099 ns | sign-off `slack` |
-| Fabric clock | 75 MHz | met | met | met | sign-off `slack` |
-| Hold | slow and fast corners | WNS +0.030 ns at the fast corner | +0.030 ns | +0.041 ns | sign-off `slack` |
-| Window request ports | 3.3 ns budgets (1.2's own targets: 1.0 ns at `win_ready` with 4.3 ns, 3.0 ns at `win_valid`) | `win_ready` +1.132 ns with 4.3 ns, `win_valid` +3.151 ns | +1.704 ns, +0.838 ns | +0.099 ns with 3.3 ns, +3.464 ns | sign-off `slack` |
-| Throughput | 1,024 cycles per view per tile at 2 lanes | 1,024, every view, tile changes cost 0 cycles | same | same | bench `workload`, sign-off `goals` |
-| Pixel update latency | at most 20 cycles | 13 cycles on every one of 1,058,816 updates | same | same | `check-latency` |
-| Size | about 32,000 cells | 79,921 logic cells | 79,914 | 79,722 | sign-off `size`, specification, section 9.5 |
-| Utilization | 52% at start | 51.96% from synthesis, 59.8% in the final database | same | 51.96%, 59.4% | `check-outline` |
-| Outline | 1.5:1, fixed at RTL freeze | 2,472.00 x 1,648.08 um die (1.4999), 4,074,054 um2 | same | same | `check-outline`, sign-off `goals` and `frozen` |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | clk 2.246 ns and 0.292 ns, hclk 0.753 ns and 0.028 ns | same | clk 2.254 and 0.299 ns, hclk 0.753 and 0.028 ns | `check-clock-final` |
-| Hold buffers | under 8% of cell area | 1.44% | 1.44% | 1.45% | `check-hold-final` |
-| Static IR drop | 3% per rail | 0.238% on VDD, 0.2295% on VSS | same | 0.235%, 0.226% | sign-off `ir` |
-| Routing layers | signals on Metal1 to Metal5, TopMetal2 empty | 0 shapes on TopMetal2 | same | same | `check-tm2` |
-| Cell list | approved cells only | no other master in the final netlist or database | same | same | `check-cells` |
+| Target | Requirement | 1.3, run 21 | 1.2, run 17 | 1.1, run 15 | 1.0, run 11 | Source |
+|---|---|---|---|---|---|---|
+| Core clock | 120 MHz, slow corner | setup WNS +0.053 ns, no endpoint misses | setup WNS +0.053 ns, no endpoint misses | +0.050 ns | +0.099 ns | sign-off `slack` |
+| Fabric clock | 75 MHz | met | met | met | met | sign-off `slack` |
+| Hold | slow and fast corners | WNS +0.030 ns at the fast corner | WNS +0.030 ns at the fast corner | +0.030 ns | +0.041 ns | sign-off `slack` |
+| Window request ports | 3.3 ns budgets (1.2's own targets: 1.0 ns at `win_ready` with 4.3 ns, 3.0 ns at `win_valid`) | `win_ready` +1.126 ns with 4.3 ns, `win_valid` +3.151 ns | `win_ready` +1.132 ns with 4.3 ns, `win_valid` +3.151 ns | +1.704 ns, +0.838 ns | +0.099 ns with 3.3 ns, +3.464 ns | sign-off `slack` |
+| Throughput | 1,024 cycles per view per tile at 2 lanes | 1,024 | 1,024, every view, tile changes cost 0 cycles | same | same | bench `workload`, sign-off `goals` |
+| Pixel update latency | at most 20 cycles | 13 cycles | 13 cycles on every one of 1,058,816 updates | same | same | `check-latency` |
+| Size | about 32,000 cells | as 1.2, no cell added or removed | 79,921 logic cells | 79,914 | 79,722 | sign-off `size`, specification, section 9.5 |
+| Utilization | 52% at start | 51.96%, 59.78% | 51.96% from synthesis, 59.8% in the final database | same | 51.96%, 59.4% | `check-outline` |
+| Outline | 1.5:1, fixed at RTL freeze | same | 2,472.00 x 1,648.08 um die (1.4999), 4,074,054 um2 | same | same | `check-outline`, sign-off `goals` and `frozen` |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | clk 2.247 ns and 0.292 ns, hclk 0.753 ns and 0.028 ns | clk 2.246 ns and 0.292 ns, hclk 0.753 ns and 0.028 ns | same | clk 2.254 and 0.299 ns, hclk 0.753 and 0.028 ns | `check-clock-final` |
+| Hold buffers | under 8% of cell area | 1.44% | 1.44% | 1.44% | 1.45% | `check-hold-final` |
+| Static IR drop | 3% per rail | 0.238% on the worst rail | 0.238% on VDD, 0.2295% on VSS | same | 0.235%, 0.226% | sign-off `ir` |
+| Routing layers | signals on Metal1 to Metal5, TopMetal2 empty | 0 shapes on TopMetal2 | 0 shapes on TopMetal2 | same | same | `check-tm2` |
+| Cell list | approved cells only | no other master | no other master in the final netlist or database | same | same | `check-cells` |
 
 The size is about 2.5 times the requirements' figure. The kit has no adder
 cells, and the lanes, the filter and the linearizer are built mostly of
@@ -279,6 +291,105 @@ Open in release 1.2:
 - Under the release bars sign-off's DRC leaves out the kit's extra rules;
   run 16 ran them on 1.2's GDS with no violation.
 
+## Release 1.3
+
+Release 1.3 is a metal-only ECO on release 1.2's layout (specification,
+section 13). The channel table's enable registers lose their asynchronous
+clear, so that a core reset no longer moves `A_MEN`, `A_WEN` or `A_REN`
+between clock edges, and the shift mode times `scan_en` to every scan flop
+and clock gate. Its figures come from run 21 on the working build
+(runs/run21_reset_eco.rst), commit 58ea1ee, which rebuilt releases 1.0,
+1.1 and 1.2 on this machine from the committed files (1.0's and 1.1's final
+databases equal to runs 11 and 15 by sha256) and then built and signed off
+1.3. No release run from an empty build folder has been made for 1.3.
+
+Release 1.3's parts are in eco/reset/. It reuses release 1.2's scratch-session
+route (eco/metal/route.py, wires.py), final stage (final.tcl) and reference
+script (reference.py).
+
+| File | Role |
+|---|---|
+| rtl.patch | after 1.2's patch: the three enable registers of the channel table have no reset and load 0 at the first `clk` edge of a core reset |
+| bench.patch | the core reset run pulses `rst_n` from a random picosecond of a `clk` cycle in 12 table reads of a run and 16 host table writes, then reads the table back |
+| channel_table.sv | model of the channel table's macro that fails a run when an enable changes other than at a rising edge of its clock |
+| faults/async_enable_clear.patch | planted fault: the enable registers cleared by `rst_n` again, as in 1.2 |
+| design.json | the patched sources |
+| rewire.py | connection edits on 1.2's database: each enable register's reset pin to the nearest tie-high cell of the table's address and data registers |
+
+signoff/fanbeam_reset.toml is 1.2's configuration with the channel table's
+model, a `[frozen]` table against 1.2's database, the planted fault and
+1.2's clock arrival goals. constraints/shift.sdc, which every release's
+sign-off reads, holds only `test_mode` by case analysis and times `scan_en`
+with the 10 ns tester budget of the scan inputs, counted from the `clk`
+registers.
+
+Run 21's results:
+- **SIGNOFF PASS fanbeam_reset**: 31 checks passed (rebuilt, levels and
+  record not applicable, the last since `--record` wrote 1.3's 14 rows of
+  runs/signoff.csv), DRC with the kit's extra rules included and no
+  violation, LVS, equivalence with 1.2's reference in which `control_regs`
+  comes from the synthesis of 1.3's RTL, gate-level simulation of all
+  twelve runs on both netlists with the channel-table model, the planted
+  fault and the clock arrival goals. Power 75.274 mW at the workload, as
+  1.2.
+- Setup WNS +0.053 ns at the slow corner and hold WNS +0.030 ns at the
+  fast corner in the functional mode, as in 1.2; in the shift mode +2.996
+  ns and +0.030 ns. `frozen` passes with no cell added, removed, resized
+  or moved and four nets rerouted; every other net keeps its pins and
+  wiring (`check-reset-wires`, 2,189 clock nets among them).
+- The channel table's `A_MEN`, `A_WEN` and `A_REN` are driven only by the
+  three enable registers, clocked by `clk` and timed by sign-off against
+  `A_CLK` (setup +6.456 ns at `A_MEN`, hold +0.613 ns, flow extraction at
+  the slow corner). Traced through asynchronous clears, 1.2 has paths from
+  the core reset to all three pins and 1.3 none.
+- The shift mode times 9,504 SCE pins of scan flops and clock gates from
+  `scan_en`: worst setup +29.70 ns (slow), worst hold +0.423 ns (fast).
+- Masks: Metal1 to Metal5 and Via1 to Via4 change (nine); TopVia1,
+  TopMetal1, TopVia2 and TopMetal2 stay. Three connection edits on four
+  nets; the reset pins take two tie-high cells 23 to 57 um away.
+- Every own check passed on 1.3's layout (clock insertion 2.247 ns and
+  skew 0.292 ns on `clk`, 0.753 ns and 0.028 ns on `hclk`, hold cells
+  1.44%, 59.78% utilization), as did `check-reset-start` and
+  `check-reset-wires`.
+- The bench's twelve runs pass on the RTL and both netlists; the new phase
+  of the core reset run lands all 12 read resets while `A_MEN` and
+  `A_REN` are high and 12 of the 16 write resets in the write's pin cycle
+  (counted by a probe inside the design in a scratch copy, not by the
+  bench), and the planted fault fails the core reset and reset sweep runs
+  (`make reset-fault`). Coverage 99.7% of lines and branches; 29 of 30 and
+  17 of 20 mutants caught.
+
+Its views are those of 1.2 written again from 1.3's layout, with the same
+checks; in the shift models `scan_en` now has setup and hold arcs. The
+integration notes' section 12 gives what the chip reads again and what
+stays. `make handoff-metal` still builds 1.2's views, in
+build/handoff_metal.
+
+Open in release 1.3:
+- No release run from an empty build folder (`make signoff
+  SIGNOFF_FLAGS=--release`) has been made for 1.3, and `make signoff` has
+  not run with its 1.3 branch; run 21 ran the same stages and checks one by
+  one on the working build.
+- The first `clk` edge after `rst_n` falls samples the requests that the
+  asynchronous clear is removing, so the enable registers act as
+  synchronizers at that edge. A host write in flight at that edge can leave
+  the enables and the address and data registers settled on different
+  sides (specification, section 13.2). No simulation shows it.
+- The new test aims its write resets at the write's pin cycle by the
+  bridge's present pipeline depth; the bench cannot see from the ports
+  whether a reset hit that cycle (a probe inside the design in a scratch
+  copy counted 12 of 16), and the model checks only the three enables, not
+  the address, data or mask pins.
+- The bench's core reset run fails with another seed
+  (`+test=core_reset +seed=2`): its 36-step sweep drops `rst_n` exactly on
+  a `clk` edge, and its level check then races the reset. No listed run
+  uses that seed, and the new phase avoids the clock edges.
+- The recorded figures of 1.1 and 1.2 (runs 14 and 16) no longer match
+  their sign-off, whose shift mode now times `scan_en`; `fanbeam_eco:record`
+  and `fanbeam_metal:record` stand in signoff/pending until those sign-offs
+  are recorded again.
+- The open items of release 1.2 above stand for 1.3 too.
+
 ## Release 2.0
 
 Release 2.0 is a new layout of release 1.2's function, for the chip's next
@@ -373,6 +484,11 @@ Open in release 2.0:
 - `make signoff` has not run with all four releases; its 2.0 branch ran
   here stage by stage on the working build.
 - Sizing after closure (measure 6) is not tried.
+- 2.0's RTL carries release 1.3's patch (the channel table's enable
+  registers without reset) and its bench 1.3's bench patch and channel-table
+  model since run 21, where `make lp-bench` passed with coverage and
+  mutants. Run 20's layout and figures predate that patch; 2.0's next full
+  pass takes it.
 - The linearizer's gate closing one cycle early is caught by its assertion
   in every bench run, but by the benches' own checks only in the `edge`
   run; the planted fault (the per-view gate) fails every run of both
@@ -424,8 +540,18 @@ Closed:
   and a first full pass to sign-off at 63.874 mW against the 67.7 mW
   goal, with every own check passing (run 20).
 
-Open: the items listed under releases 1.2 and 2.0, which include those of
-releases 1.0 and 1.1 that 1.2 does not close.
+- Release 1.3: the metal-only ECO on release 1.2's layout that takes the
+  asynchronous clear off the channel table's enable registers, with a bench
+  test of random-phase core resets in table reads and writes and a
+  channel-table model that fails a run on an enable change between clock
+  edges; `scan_en` timed in the shift mode; three connection edits on four
+  nets, every other net's wiring held; SIGNOFF PASS on the working build
+  in run 21 (commit 58ea1ee), with its own checks, views and view checks.
+- Interface specification: wait states, core reset release and minimum
+  length, and register and handshake behaviour stated from the design.
+
+Open: the items listed under releases 1.2, 1.3 and 2.0, which include those
+of releases 1.0 and 1.1 that 1.2 does not close.
 
 ## Hand-off
 
@@ -441,7 +567,9 @@ slack (`check-handoff-sdc`). doc/integration.rst holds the integration
 notes. The following table gives the mean clock arrival at the registers of
 each domain, from run 17's sign-off of release 1.2, for balancing with the
 neighbours' trees (integration notes, section 4). Release 1.1's lie within
-0.00002 ns of them and release 1.0's within 0.001 ns.
+0.00002 ns of them, release 1.0's within 0.001 ns, and release 1.3's
+(run 21) within 0.001 ns. `make signoff` writes the views from release 1.3's
+layout.
 
 | Corner | `clk` (ns) | `hclk` (ns) |
 |---|---|---|
@@ -461,12 +589,15 @@ The test command is `make ci`. It runs the model self-test, the bench,
 coverage and mutants through `signoff run --only`, the latency run, the
 ECO's patched bench (`make eco-bench`), the planted fault against the
 locked bench (`make eco-fault-locked`), the same two for the metal ECO
-(`make metal-bench`, `make metal-fault-locked`), release 2.0's bench with
+(`make metal-bench`, `make metal-fault-locked`), release 1.3's bench and
+its planted fault (`make reset-bench`, `make reset-fault`), release 2.0's bench with
 coverage and mutants, the locked bench on 2.0's RTL and its planted fault
 against it (`make lp-bench`, `make lp-fault-locked`), the flow through
 global placement with the floorplan check and `signoff run --early` on the
-placed database, and the same for 2.0's flow (`make lp-early`). It took 30
-minutes at commit a9e8ff8.
+placed database, and the same for 2.0's flow (`make lp-early`). `.ci/run`
+passed on a clean clone with an empty HOME at commit 58ea1ee in 74
+minutes, with sign-off runs beside it, and in 30 minutes at commit a9e8ff8
+on a quieter machine.
 
 | Target | Result |
 |---|---|
@@ -482,15 +613,17 @@ minutes at commit a9e8ff8.
 | `make signoff` | release 1.0's flow, own checks and `signoff run`; beside them 1.1's ECO, its own checks and `signoff run`; once 1.1 is built, 1.2's metal ECO, its own checks, `signoff run`, hand-off views and their checks; and from the start, beside 1.0's flow, release 2.0's flow, its own checks, its planted fault against the locked bench and `signoff run`; logs in build/signoff_branches |
 | `make eco-fault-locked` | the ECO's faults check on a copy with the locked bench, which must miss the planted fault |
 | `make metal-fault-locked` | the metal ECO's faults check on a copy with the locked bench; prints whether it catches the planted fault |
-| `make check-eco-start`, `make check-metal-start` | release 1.0's and 1.1's rebuilt final.odb against the sha256 of run 11's and run 15's |
-| `make check-held-wires` | every net of 1.2 that no edit names against 1.1's pins and wiring |
+| `make reset-final` | release 1.3's metal ECO on 1.2's final database: patched synthesis, connection edits, scratch-session route and splice, final layout in build/reset/flow, equivalence reference |
+| `make reset-bench`, `make reset-fault` | release 1.3's patched RTL and bench through signoff, and its planted fault against that bench |
+| `make check-eco-start`, `make check-metal-start`, `make check-reset-start` | release 1.0's, 1.1's and 1.2's rebuilt final.odb against the sha256 of run 11's, run 15's and run 21's |
+| `make check-held-wires`, `make check-reset-wires` | every net of 1.2 (1.3) that no edit names against 1.1's (1.2's) pins and wiring |
 | `make handoff` | after a sign-off run: LEF abstract, Liberty models of both modes, netlist, SPEF, GDS, SDCs, pin table |
 | `make handoff-eco` | release 1.1's views from its layout, in build/handoff_eco |
 | `make lp-src`, `make lp-bench` | release 2.0's patched sources; its bench, coverage and mutants through signoff |
 | `make lp-bench-locked`, `make lp-fault-locked` | the locked bench on 2.0's RTL, and the planted fault against it; prints whether it catches the fault |
 | `make lp-place`, `make lp-early` | 2.0's flow through placement with the floorplan check, and `signoff run --early` on it |
 | `make lp-final` | 2.0's flow to its final layout in build/lp/flow |
-| `make handoff-metal` | release 1.2's views from its layout |
+| `make handoff-metal` | release 1.2's views from its layout, in build/handoff_metal |
 | `make check-latency` | pixel update latency of the RTL against 20 cycles |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make bench`, `make coverage`, `make mutants` | the bench checks through signoff |
@@ -502,4 +635,8 @@ counts. From an empty build folder, `make signoff` took 3 h 10 min in run
 17, with a CI run beside it for part of that time: 1.0's flow 87 minutes,
 then 1.0's checks and sign-off beside 1.1's build (43 minutes), then 1.1's
 checks and sign-off beside 1.2's build (6 minutes), checks (4 minutes),
-sign-off (20 minutes) and views with their checks (30 minutes).
+sign-off (20 minutes) and views with their checks (30 minutes). In run 21, on a new machine, `make metal-final` rebuilt releases 1.0, 1.1
+and 1.2 from an empty build folder in 3 h 33 min, with CI runs and
+sign-offs beside it for part of that time, and release 1.3's stages then
+took 18 minutes, a first route that left three violations and a second
+run of 1.2's route stage included.
