@@ -339,9 +339,9 @@ Run 21's results:
   wiring (`check-reset-wires`, 2,189 clock nets among them).
 - The channel table's `A_MEN`, `A_WEN` and `A_REN` are driven only by the
   three enable registers, clocked by `clk` and timed by sign-off against
-  `A_CLK` (setup +6.456 ns at `A_MEN`, hold +0.613 ns, flow extraction at
-  the slow corner). Traced through asynchronous clears, 1.2 has paths from
-  the core reset to all three pins and 1.3 none.
+  `A_CLK`: worst setup +6.215 ns (`A_WEN`, slow corner), worst hold +0.137
+  ns (`A_REN`, fast corner). Traced through asynchronous clears, 1.2 has
+  paths from the core reset to all three pins and 1.3 none.
 - The shift mode times 9,504 SCE pins of scan flops and clock gates from
   `scan_en`: worst setup +29.70 ns (slow), worst hold +0.423 ns (fast).
 - Masks: Metal1 to Metal5 and Via1 to Via4 change (nine); TopVia1,
