@@ -420,9 +420,10 @@ ECO_SETTINGS  = FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json FLOORPLAN_DB=$(
                 SCAN_REPORT=$(ECO_FLOW)/reports/e2_route.rpt SIGNOFF_NAME=fanbeam_eco \
                 SIGNOFF_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib -o $(ECO_FLOW)/final.stamp
 
-# Release 1.0 as released, and beside it the two ECOs' builds, checks and
+# Release 1.0 as released, and beside it the three ECOs' builds, checks and
 # sign-off, with the hand-off views of the last. The 1.1 branch starts the 1.2
-# branch once 1.1's final database is built, since 1.2 starts from it. The
+# branch once 1.1's final database is built, since 1.2 starts from it, and
+# the 1.2 branch starts the 1.3 branch in the same way. The
 # 2.0 branch builds its own layout beside 1.0's flow. The branches only read
 # each other's files, and each writes its log and its open and failed checks
 # to a file of its own; the logs are printed in turn at the end. A branch's

@@ -478,9 +478,9 @@ Open in release 2.0:
   registers); `equiv` and `gatesim` pass, and the cause is not yet shown.
 - 2.0's die-area goal is not yet in its locked limits (2,466.24 x 1,644.30
   um, 4,055,238 um2, frozen at its RTL freeze).
-- Views of 2.0, their checks and the integration notes' "Changes from
-  1.2" are not built yet; `make signoff` builds 1.2's views, and `make
-  handoff-metal` builds them alone.
+- Views of 2.0, their checks and the integration notes' changes for 2.0
+  are not built yet; `make signoff` builds 1.3's views, and `make
+  handoff-metal` builds 1.2's alone.
 - `make signoff` has not run with all four releases; its 2.0 branch ran
   here stage by stage on the working build.
 - Sizing after closure (measure 6) is not tried.
