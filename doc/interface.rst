@@ -189,10 +189,11 @@ First transfer after a fabric reset, to the channel table              13 to 18
 First transfer after a fabric reset, ERROR decided in the core domain  12 to 17
 =====================================================================  =======================
 
-A register access takes 7 or 8 wait states after an idle bus cycle, and up to
-10 when its address phase falls in the cycle in which the previous transfer
-to the block completes, because the fabric side waits until that transfer's
-four-phase handshake has returned. The first-transfer rows are for a transfer
+A register access takes 7 or 8 wait states when at least two idle bus cycles
+separate its address phase from the completion of the previous transfer to the
+block, up to 9 after one idle cycle, and up to 10 when its address phase falls
+in the cycle in which that transfer completes, because the fabric side waits
+until that transfer's four-phase handshake has returned. The first-transfer rows are for a transfer
 in the first ``hclk`` cycle after ``hresetn`` rises, and a later first
 transfer takes no more. Their highest figures come with a channel-table
 access in flight at a fabric reset of two cycles, since the fabric side
