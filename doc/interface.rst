@@ -193,11 +193,11 @@ A register access takes 7 or 8 wait states when at least two idle bus cycles
 separate its address phase from the completion of the previous transfer to the
 block, up to 9 after one idle cycle, and up to 10 when its address phase falls
 in the cycle in which that transfer completes, because the fabric side waits
-until that transfer's four-phase handshake has returned. The first-transfer rows are for a transfer
-in the first ``hclk`` cycle after ``hresetn`` rises, and a later first
-transfer takes no more. Their highest figures come with a channel-table
-access in flight at a fabric reset of two cycles, since the fabric side
-re-arms only after the core side has finished that access.
+until that transfer's four-phase handshake has returned. The first-transfer
+rows are for a transfer in the first ``hclk`` cycle after ``hresetn`` rises,
+and a later first transfer takes no more. Their highest figures come with a
+channel-table access in flight at a fabric reset of two cycles, since the
+fabric side re-arms only after the core side has finished that access.
 
 Access types: RW read and write, RO read only, W1S write 1 to set (0 has no
 effect), W1P write 1 for a one-cycle pulse, reads 0.
