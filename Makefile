@@ -313,7 +313,7 @@ eco-bench: eco-src
 
 # The test command of the README.
 ci: model bench coverage mutants check-latency eco-bench eco-fault-locked metal-bench metal-fault-locked \
-    reset-bench reset-fault lp-bench lp-fault-locked flow-ci early lp-early
+    reset-bench reset-fault table-bench table-fault lp-bench lp-fault-locked flow-ci early lp-early
 
 # ==============================================================================
 # Hand-off views
@@ -420,10 +420,10 @@ ECO_SETTINGS  = FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json FLOORPLAN_DB=$(
                 SCAN_REPORT=$(ECO_FLOW)/reports/e2_route.rpt SIGNOFF_NAME=fanbeam_eco \
                 SIGNOFF_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib -o $(ECO_FLOW)/final.stamp
 
-# Release 1.0 as released, and beside it the three ECOs' builds, checks and
+# Release 1.0 as released, and beside it the four ECOs' builds, checks and
 # sign-off, with the hand-off views of the last. The 1.1 branch starts the 1.2
 # branch once 1.1's final database is built, since 1.2 starts from it, and
-# the 1.2 branch starts the 1.3 branch in the same way. The
+# each later branch starts the next in the same way. The
 # 2.0 branch builds its own layout beside 1.0's flow. The branches only read
 # each other's files, and each writes its log and its open and failed checks
 # to a file of its own; the logs are printed in turn at the end. A branch's
@@ -445,20 +445,31 @@ signoff:
 	  result=$(BRANCH_DIR)/release ; settings="" ; label="" ; own $(OWN_CHECKS) ; \
 	  signoff run $(SIGNOFF_CONFIG) -j 5 $(SIGNOFF_FLAGS) || echo "signoff" >> $$result.failed ; \
 	} ; \
+	table () { \
+	  result=$(BRANCH_DIR)/table ; \
+	  if ! $(MAKE) --no-print-directory table-final ; then echo "table:build" >> $$result.failed ; return ; fi ; \
+	  settings="$(TABLE_SETTINGS)" ; label="table:" ; own $(OWN_CHECKS) ; \
+	  settings="" ; own $(TABLE_START_CHECKS) ; \
+	  signoff run $(TABLE_CONFIG) -j 6 $(SIGNOFF_FLAGS) || echo "table:signoff" >> $$result.failed ; \
+	  settings="$(TABLE_SETTINGS) ABSTRACT_START=$(RESET_FLOW)" ; \
+	  if $(MAKE) --no-print-directory $(TABLE_SETTINGS) handoff ; then own $(HANDOFF_CHECKS) check-abstract-change ; \
+	  else echo "table:handoff" >> $$result.failed ; fi ; \
+	} ; \
 	reset () { \
 	  result=$(BRANCH_DIR)/reset ; \
-	  if ! $(MAKE) --no-print-directory reset-final ; then echo "reset:build" >> $$result.failed ; return ; fi ; \
+	  if ! $(MAKE) --no-print-directory reset-final ; then \
+	    echo "reset:build" >> $$result.failed ; echo "table:build" >> $(BRANCH_DIR)/table.failed ; return ; \
+	  fi ; \
+	  table > $(BRANCH_DIR)/table.log 2>&1 & \
 	  settings="$(RESET_SETTINGS)" ; label="reset:" ; own $(OWN_CHECKS) ; \
 	  settings="" ; own $(RESET_START_CHECKS) ; \
 	  signoff run $(RESET_CONFIG) -j 6 $(SIGNOFF_FLAGS) || echo "reset:signoff" >> $$result.failed ; \
-	  settings="$(RESET_SETTINGS) ABSTRACT_START=$(METAL_FLOW)" ; \
-	  if $(MAKE) --no-print-directory $(RESET_SETTINGS) handoff ; then own $(HANDOFF_CHECKS) check-abstract-change ; \
-	  else echo "reset:handoff" >> $$result.failed ; fi ; \
+	  wait ; \
 	} ; \
 	metal () { \
 	  result=$(BRANCH_DIR)/metal ; \
 	  if ! $(MAKE) --no-print-directory metal-final ; then \
-	    echo "metal:build" >> $$result.failed ; echo "reset:build" >> $(BRANCH_DIR)/reset.failed ; return ; \
+	    echo "metal:build" >> $$result.failed ; echo "reset:build table:build" >> $(BRANCH_DIR)/reset.failed ; return ; \
 	  fi ; \
 	  reset > $(BRANCH_DIR)/reset.log 2>&1 & \
 	  settings="$(METAL_SETTINGS)" ; label="metal:" ; own $(OWN_CHECKS) ; \
@@ -469,7 +480,7 @@ signoff:
 	eco () { \
 	  result=$(BRANCH_DIR)/eco ; \
 	  if ! $(MAKE) --no-print-directory eco-final ; then \
-	    echo "eco:build" >> $$result.failed ; echo "metal:build reset:build" >> $(BRANCH_DIR)/metal.failed ; return ; \
+	    echo "eco:build" >> $$result.failed ; echo "metal:build reset:build table:build" >> $(BRANCH_DIR)/metal.failed ; return ; \
 	  fi ; \
 	  metal > $(BRANCH_DIR)/metal.log 2>&1 & \
 	  settings="$(ECO_SETTINGS)" ; label="eco:" ; own $(OWN_CHECKS) ; \
@@ -490,10 +501,10 @@ signoff:
 	  release > $(BRANCH_DIR)/release.log 2>&1 & \
 	  eco > $(BRANCH_DIR)/eco.log 2>&1 & \
 	else \
-	  echo "build" >> $(BRANCH_DIR)/release.failed ; echo "eco:build metal:build reset:build" >> $(BRANCH_DIR)/eco.failed ; \
+	  echo "build" >> $(BRANCH_DIR)/release.failed ; echo "eco:build metal:build reset:build table:build" >> $(BRANCH_DIR)/eco.failed ; \
 	fi ; \
 	wait ; \
-	for branch in flow release eco metal reset lp ; do \
+	for branch in flow release eco metal reset table lp ; do \
 	  echo "==== $$branch branch" ; cat $(BRANCH_DIR)/$$branch.log 2>/dev/null || echo "no log" ; \
 	done ; \
 	opened=$$(cat $(BRANCH_DIR)/*.open 2>/dev/null | tr '\n' ' ' || true) ; \
@@ -866,6 +877,132 @@ check-reset-wires:
 	  --edits $(RESET_FLOW)/edits.txt | tee $(RESET_DIR)/check_held_wires.txt
 
 # ==============================================================================
+# Release 1.4 metal ECO
+# ==============================================================================
+
+.PHONY: table-src table-bench table-fault table-synth table-edit table-route table-final check-table-start \
+        check-table-wires check-table-inputs check-table-inputs-start handoff-reset
+
+# The third metal ECO starts from release 1.3's final database. Its RTL and
+# bench are patched copies, and it reuses the wiring and final stages of 1.2.
+TABLE_DIR      := $(BUILD_DIR)/table
+TABLE_SRC      := $(TABLE_DIR)/src
+TABLE_FLOW     := $(TABLE_DIR)/flow
+TABLE_PATCHES  := $(RESET_PATCHES) eco/table/rtl.patch
+TABLE_PLATFORM := $(TABLE_FLOW)/platform/ihp-sg13g2
+TABLE_CONFIG   := signoff/fanbeam_table.toml
+TABLE_ENV      := env FLOW_DIR=$(TABLE_FLOW) PLATFORM_DIR=$(TABLE_PLATFORM)
+TABLE_LEFS     := $(TABLE_PLATFORM)/lef/sg13g2_tech.lef $(TABLE_PLATFORM)/lef/sg13g2_stdcell.lef \
+                  $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+# Release 1.3's final database as run 21 built it from the 1.2 database that
+# check-reset-start holds to run 21's
+TABLE_START_SHA256 := 65937b8209843602254a5a7a7ff92b86f32718db9dbc72e5e10b617341d8ad95
+
+check-table-start:
+	@found=$$(sha256sum $(RESET_FLOW)/final.odb | cut -d' ' -f1) ; \
+	if [ "$$found" = "$(TABLE_START_SHA256)" ] ; then echo "PASS $(RESET_FLOW)/final.odb is release 1.3's (run 21)" ; \
+	else echo "FAIL $(RESET_FLOW)/final.odb has sha256 $$found, release 1.3's is $(TABLE_START_SHA256)" ; exit 1 ; fi
+
+table-src: $(TABLE_SRC)/src.stamp
+
+$(TABLE_SRC)/src.stamp: $(TABLE_PATCHES) FORCE
+	@mkdir -p $(TABLE_SRC)
+	$(STAMP) $@ -i $(TABLE_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) -o $(TABLE_SRC)/rtl/control_regs.sv -- bash -c ' \
+	  rm -rf $(TABLE_SRC)/rtl $(TABLE_SRC)/tb && cp -r rtl tb $(TABLE_SRC)/ && \
+	  for patch in $(TABLE_PATCHES) ; do patch -p1 -s --batch --no-backup-if-mismatch -F 0 -d $(TABLE_SRC) < $$patch || exit 1 ; done'
+
+# The patched RTL with 1.3's bench, as the ECO's sign-off reads them, and the
+# planted fault, which that bench must catch
+table-bench: table-src
+	signoff run $(TABLE_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/table_bench
+
+table-fault: table-src
+	signoff run $(TABLE_CONFIG) --only faults -j 4 --out $(SIGNOFF_OUT)/table_fault
+
+table-synth: table-src
+	$(MAKE) --no-print-directory FLOW_DIR=$(TABLE_FLOW) DESIGN_JSON=eco/table/design.json synth
+
+# The stage rules stand only where FLOW_DIR is the release's, since the
+# checks of the ECO's layout run with FLOW_DIR set to its folder.
+ifneq ($(FLOW_DIR),$(TABLE_FLOW))
+
+$(TABLE_FLOW)/m1_edit.stamp: $(RESET_FLOW)/final.stamp table-synth eco/table/rewire.py eco/metal/rewire.py FORCE
+	@mkdir -p $(TABLE_FLOW)/logs $(TABLE_FLOW)/reports
+	$(STAMP) $@ -i $(RESET_FLOW)/final.odb eco/table/rewire.py eco/metal/rewire.py \
+	  -o $(TABLE_FLOW)/m1_edit.odb $(TABLE_FLOW)/m1_edit.def $(TABLE_FLOW)/edits.txt -- bash -o pipefail -c ' \
+	  openroad -python -no_init -exit eco/table/rewire.py --database $(RESET_FLOW)/final.odb \
+	    --output $(TABLE_FLOW)/m1_edit.odb --def $(TABLE_FLOW)/m1_edit.def --edits $(TABLE_FLOW)/edits.txt \
+	    --report $(TABLE_FLOW)/reports/m1_edit.rpt 2>&1 | tee $(TABLE_FLOW)/logs/m1_edit.log'
+
+table-edit: $(TABLE_FLOW)/m1_edit.stamp
+
+# Only the changed nets are routed, among 1.3's wires, and the nets that lose
+# a pin are routed again whole, as in 1.3.
+$(TABLE_FLOW)/m2_route.stamp: $(TABLE_FLOW)/m1_edit.stamp eco/metal/route.py eco/metal/wires.py FORCE
+	@mkdir -p $(TABLE_FLOW)/route
+	$(STAMP) $@ -i $(TABLE_FLOW)/m1_edit.odb $(TABLE_FLOW)/m1_edit.def $(TABLE_FLOW)/edits.txt \
+	  eco/metal/route.py eco/metal/wires.py $(TABLE_LEFS) -o $(TABLE_FLOW)/m2_route.odb -- bash -o pipefail -c ' \
+	  openroad -python -no_init -exit eco/metal/route.py --def $(TABLE_FLOW)/m1_edit.def --lef $(TABLE_LEFS) \
+	    --edits $(TABLE_FLOW)/edits.txt --start $(TABLE_FLOW)/m1_edit.odb --output $(TABLE_FLOW)/m2_route.odb \
+	    --work $(TABLE_FLOW)/route --report $(TABLE_FLOW)/reports/m2_route.rpt --threads $(ROUTE_THREADS) --reroute-lost \
+	    2>&1 | tee $(TABLE_FLOW)/logs/m2_route.log'
+
+table-route: $(TABLE_FLOW)/m2_route.stamp
+
+$(TABLE_FLOW)/final.stamp: $(TABLE_FLOW)/m2_route.stamp eco/metal/final.tcl flow/spef.tcl $(STAGE_INPUTS) FORCE
+	$(STAMP) $@ -i $(TABLE_FLOW)/m2_route.odb eco/metal/final.tcl flow/spef.tcl $(STAGE_INPUTS) \
+	  -o $(TABLE_FLOW)/final.odb $(TABLE_FLOW)/final.gds $(TABLE_FLOW)/final.v $(TABLE_FLOW)/final.spef \
+	  $(TABLE_FLOW)/final_slow.spef $(TABLE_FLOW)/final_fast.spef -- \
+	  $(TABLE_ENV) $(OPENROAD) -log $(TABLE_FLOW)/logs/final.log eco/metal/final.tcl
+
+# Reference netlist of the equivalence check: 1.3's reference with the
+# modules that this patch changes from the synthesis of 1.4's RTL
+$(TABLE_FLOW)/reference.stamp: $(RESET_FLOW)/reference.stamp table-synth eco/metal/reference.py eco/table/rtl.patch FORCE
+	$(STAMP) $@ -i $(RESET_FLOW)/reference.v $(TABLE_FLOW)/1_synth.v eco/metal/reference.py eco/table/rtl.patch \
+	  -o $(TABLE_FLOW)/reference.v -- $(PYTHON) eco/metal/reference.py --base $(RESET_FLOW)/reference.v \
+	  --patched $(TABLE_FLOW)/1_synth.v --patch eco/table/rtl.patch --output $(TABLE_FLOW)/reference.v
+
+endif
+
+table-final: $(TABLE_FLOW)/final.stamp $(TABLE_FLOW)/reference.stamp
+
+# Settings that point the checks and the views at the ECO's layout
+TABLE_SETTINGS = FLOW_DIR=$(TABLE_FLOW) DESIGN_JSON=eco/table/design.json FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb \
+                 SCAN_REPORT=$(ECO_FLOW)/reports/e2_route.rpt SIGNOFF_NAME=fanbeam_table \
+                 SIGNOFF_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib -o $(TABLE_FLOW)/final.stamp
+
+TABLE_START_CHECKS := check-table-start check-table-wires check-table-inputs check-table-inputs-start
+
+# Every net that no edit names keeps its pins and wiring, clock nets included
+# Release 1.3's views, in a folder of their own
+handoff-reset:
+	$(MAKE) --no-print-directory $(RESET_SETTINGS) HANDOFF_DIR=$(BUILD_DIR)/handoff_reset handoff
+
+check-table-wires:
+	$(PYTHON) scripts/check_held_wires.py --start $(RESET_FLOW)/final.def --final $(TABLE_FLOW)/final.def \
+	  --edits $(TABLE_FLOW)/edits.txt | tee $(TABLE_DIR)/check_held_wires.txt
+
+# No register that drives the channel table's pins loads from a register with
+# an asynchronous clear or preset, in 1.4's final netlist. 1.3's netlist must
+# fail the same check.
+TABLE_INPUT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
+                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+
+check-table-inputs:
+	$(PYTHON) scripts/check_table_inputs.py --netlist $(TABLE_FLOW)/final.v --liberty $(TABLE_INPUT_LIBS) \
+	  | tee $(TABLE_DIR)/check_table_inputs.txt
+
+check-table-inputs-start:
+	@$(PYTHON) scripts/check_table_inputs.py --netlist $(RESET_FLOW)/final.v --liberty $(TABLE_INPUT_LIBS) \
+	  > $(TABLE_DIR)/check_table_inputs_start.txt && status=0 || status=$$? ; \
+	if [ $$status -eq 1 ] && grep -q "reach the table's pin registers" $(TABLE_DIR)/check_table_inputs_start.txt ; then \
+	  echo "PASS check_table_inputs.py fails 1.3's netlist:" ; grep "^FAIL" $(TABLE_DIR)/check_table_inputs_start.txt ; \
+	else cat $(TABLE_DIR)/check_table_inputs_start.txt ; echo "FAIL check_table_inputs.py did not fail 1.3's netlist as it must (exit $$status)" ; exit 1 ; fi
+
+# ==============================================================================
 # Release 2.0
 # ==============================================================================
 
@@ -877,7 +1014,7 @@ check-reset-wires:
 LP_DIR      := $(BUILD_DIR)/lp
 LP_SRC      := $(LP_DIR)/src
 LP_FLOW     := $(LP_DIR)/flow
-LP_PATCHES  := $(RESET_PATCHES) lp/rtl.patch
+LP_PATCHES  := $(TABLE_PATCHES) lp/rtl.patch
 LP_CONFIG   := signoff/fanbeam_lp.toml
 LP_SDC      := $(LP_DIR)/flow.sdc
 

@@ -102,6 +102,12 @@ def main():
     rerouted = sorted(set(gained) | ties | (set(lost) if args.reroute_lost else set()))
     trimmed = sorted(set(lost) - set(rerouted))
     missing = set(rerouted + trimmed) - set(routing)
+
+    # A rerouted net left with fewer than two pins, the output of a freed
+    # cell, keeps no wiring.
+    emptied = [name for name in rerouted
+               if len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) < 2]
+    rerouted = [name for name in rerouted if name not in emptied]
     if missing:
         raise RouteError(f"{args.def_file} lacks {sorted(missing)}")
 
@@ -119,7 +125,7 @@ def main():
     shapes = 0
     for net in block.getNets():
         name = net.getName()
-        if name in rerouted:
+        if name in rerouted or name in emptied:
             if net.getWire() is not None:
                 odb.dbWire_destroy(net.getWire())
             continue
@@ -164,6 +170,9 @@ def main():
         wires.encode(target.findNet(name), kept[name])
     for name in rerouted:
         wires.encode(target.findNet(name), new_routing[name])
+    for name in emptied:
+        if target.findNet(name).getWire() is not None:
+            odb.dbWire_destroy(target.findNet(name).getWire())
     odb.write_db(database, args.output)
 
     # ------------------------------------------------------------------------
@@ -199,6 +208,12 @@ def main():
                          key=lambda name: db_tech.findLayer(name).getNumber())
         held_layers = [layer.getName() for layer in db_tech.getLayers()
                        if layer.getType() in ("ROUTING", "CUT") and layer.getName() not in changed]
+        if emptied:
+            report.write("\n== Emptied nets (fewer than two pins left, wiring removed)\n\n")
+            for name in emptied:
+                removed_layers |= layers_of(db_tech, routing[name])
+                report.write(f"{name}: lost {' '.join(lost.get(name, []))}, {len(routing[name])} elements on "
+                             f"{' '.join(sorted(layers_of(db_tech, routing[name])))} removed\n")
         report.write("\n== Layers\n\n")
         report.write(f"{'changed (masks)':34s} {len(changed):10d}  {' '.join(changed)}\n")
         report.write(f"{'wiring layers held':34s} {len(held_layers):10d}  {' '.join(held_layers)}\n")
