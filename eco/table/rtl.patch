@@ -135,7 +135,7 @@
      a_request_count: assert property (@(posedge clk) disable iff (!rst_n)
 --- a/rtl/reg_bridge.sv
 +++ b/rtl/reg_bridge.sv
-@@ -185,15 +185,31 @@
+@@ -185,15 +185,39 @@
      // side has answered with ERROR, so it is left to fall before any is taken.
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
@@ -150,11 +150,19 @@
 -            drained   <= (core_state == IDLE) && !fabric_running_sync;
 +            core_up <= 1'b1;
 +            drained <= (core_state == IDLE) && !fabric_running_sync;
-+            if ((core_state == ACCESS) && reg_done) begin
-+                acknowledge <= 1'b1;
-+            end else if ((core_state == RESPOND) && !request_sync) begin
-+                acknowledge <= 1'b0;
-+            end
++            case (core_state)
++                ACCESS: begin
++                    if (reg_done) begin
++                        acknowledge <= 1'b1;
++                    end
++                end
++                RESPOND: begin
++                    if (!request_sync) begin
++                        acknowledge <= 1'b0;
++                    end
++                end
++                default: ;
++            endcase
 +        end
 +    end
 +
@@ -172,7 +180,7 @@
              case (core_state)
                  RECOVER: begin
                      if (!request_sync) begin
-@@ -207,14 +223,12 @@
+@@ -207,14 +231,12 @@
                  end
                  ACCESS: begin
                      if (reg_done) begin
@@ -189,7 +197,7 @@
                      end
                  end
                  default: begin
-@@ -223,6 +237,7 @@
+@@ -223,6 +245,7 @@
              endcase
          end
      end
