@@ -446,3 +446,47 @@ In 1.3's shift model at the slow corner, ``scan_en`` has a setup of 6.15 ns
 (rise) and 5.27 ns (fall) and a hold of 0.57 ns and 0.68 ns to ``clk``.
 The chip's test logic must drive it within these, as it drives the scan
 inputs.
+
+13. Changes from 1.3
+====================
+
+Release 1.4 is a metal-only ECO on release 1.3's layout (specification,
+section 14). Every register that drives a pin of the channel table loads
+only from registers without an asynchronous clear, so a core reset changes
+the table's pins only at ``clk`` edges. The masks of Metal1 to Metal5 and
+Via1 to Via4 change (nine masks), and every base layer, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 stay as they were. The following table
+gives what the chip must read again and what stays, measured between 1.3's
+views of run 21 and 1.4's of run 22, both written by the same scripts and
+SDCs from sign-off's extraction.
+
+=============================  ==============  ==========================================================
+View or figure                 Chip            Measured change from 1.3
+=============================  ==============  ==========================================================
+Outline, signal pins           stay            none: 2,472.00 x 1,648.08 um, 251 pins with the same
+                                               direction, use and shape
+Abstract (LEF)                 stays           none: equal to 1.3's byte for byte
+                                               (``check-abstract-change``)
+Base layers                    stay            the same 234,369 instances in the same places (sign-off
+                                               ``frozen``: no cell added, removed, resized or moved)
+Clock insertion                stays           mean over all sinks equal to 1.3's (run 21) at every
+                                               corner (``clk`` slow 1.985 ns, ``hclk`` 0.695 ns);
+                                               the clock nets keep their wiring
+GDS                            read again      new wiring of 37 nets and none on 3 freed outputs, on
+                                               Metal1 to Metal5 and Via1 to Via4; no shape on TopVia2
+                                               or TopMetal2
+Netlist                        read again      46 connection edits on 40 nets, with 12 spare cells
+                                               and 6 tie-high connections (specification, section 14.3)
+SPEF, three corners            read again      new extraction; the 40 nets and the coupling of their
+                                               neighbours differ
+Timing models                  read again      func models: the same 251 pins and 684 arcs, values
+                                               within 0.018 ns (``win_count[0]`` clock-to-output at
+                                               the slow corner); shift models not compared
+SDCs, both modes              stay            none: equal to 1.3's byte for byte
+=============================  ==============  ==========================================================
+
+At the ports, a transfer that reaches the core domain in the ``clk`` cycle
+in which a run ends is refused as busy (interface specification, section
+4.1), and a table access that the core had taken before a core reset may
+complete in the first cycle of the reset. Every other behaviour at the
+ports is as in 1.3.

@@ -170,7 +170,9 @@ ERROR response and have no effect: any other size or alignment, an unmapped
 address, a write to a read-only register, a write to a configuration register
 or table while ``STATUS.BUSY`` is 1, any channel-table access while
 ``STATUS.BUSY`` is 1, a write to a ``NEXT_*`` register while ``COMMIT`` is 1,
-and every transfer while the core domain is in reset. ``IDLE`` and ``BUSY``
+and every transfer while the core domain is in reset. The two rules on
+``STATUS.BUSY`` take it as it stood one ``clk`` cycle before the transfer
+reaches the core domain (specification, section 14.2). ``IDLE`` and ``BUSY``
 transfers receive a zero-wait OKAY response. Other accesses cross into the
 core domain and back, and take the wait states of the following table at the
 nominal clocks and any phase between them. A synchronizer that resolves late

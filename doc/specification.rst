@@ -1106,15 +1106,6 @@ the sign-off configuration fails a run when an enable changes other than
 at a rising edge of its clock. The planted fault, the enable registers
 cleared by ``rst_n`` again, fails the core reset and reset sweep runs.
 
-The first ``clk`` edge after ``rst_n`` falls samples requests that the
-asynchronous clear is removing, so at that edge the enable registers act
-as synchronizers. They settle within the cycle, ahead of the edge at which
-the macro samples them, but a host write in flight at that edge can leave
-the enables and the address and data registers settled on different
-sides, and the write can then land at a wrong address or with a mixed
-word. Zero-delay simulation cannot show this, and the design does not
-exclude it.
-
 13.3 Method
 -----------
 
@@ -1149,3 +1140,109 @@ core reset nets. The reset nets are routed whole rather than trimmed,
 because one of them runs over the reset pin of ``pin_wen``'s register on
 Metal2, and a trimmed route left three shorts there.
 
+
+14. Release 1.4
+===============
+
+14.1 Reason
+-----------
+
+In release 1.3 the channel table's pin registers still loaded from the
+bridge's request, the busy state and the linearizer's read request, which
+the core reset clears at any point of the ``clk`` cycle. A core reset shortly
+before the edge at which a host write reaches the pin registers could leave
+the write enable and the address, data and mask registers settled on
+different sides of it, so that the macro wrote a word at an address that no
+transfer named or with a mixed value. The bridge's state register and
+transfer registers, which both follow ``take_request``, had the same
+hazard. Release 1.4 mends it on 1.3's layout, in metal and via layers only.
+
+14.2 Function
+-------------
+
+The RTL change is a patch after release 1.3's, and release 2.0's RTL carries
+it too. Every register whose output reaches a pin of the channel table loads
+only from registers without an asynchronous clear or preset, and has none
+itself, so a core reset changes the table's pins only at ``clk`` edges. The
+following table lists the registers that change.
+
+==================  ====================================================
+Register            Reset in 1.4
+==================  ====================================================
+``core_state``      Synchronous: returns to RECOVER at the first ``clk``
+                    edge of a core reset
+``reg_valid``       None: loads ``take_request``, which is low in reset
+``access_busy``     None: new, ``status_busy`` one cycle late, read by the
+                    access rules in place of ``status_busy``
+``chan_rd_en``      None: loads ``accept``, which is low in reset
+``pin_ren``         Removed: ``A_REN`` is ``pin_men`` and not ``pin_wen``
+==================  ====================================================
+
+``A_REN`` equals 1.3's read enable, because the linearizer and the host never
+access the table in the same cycle (assertion ``a_table_port_free``). A
+table access that the bridge took before the first ``clk`` edge of a core
+reset completes in the first cycle of the reset, and its transfer receives
+ERROR: a write lands whole, at its own address with its own data, or not at
+all, and a read changes nothing. The access rules see a change of busy one
+``clk`` cycle after STATUS does, so a transfer that reaches the core domain
+in the cycle in which a run ends is refused as busy, where 1.3 served it. A
+host that waits for STATUS to show the block idle, or that writes ENABLE, is
+not affected, since successive transfers reach the core domain more than
+one ``clk`` cycle apart. Every other behaviour at the ports is as in 1.3,
+cycle for cycle.
+
+A netlist check holds the rule: no register that drives a pin of the channel
+table, and no register that it loads from through logic, has a clear or
+preset pin driven by anything but a tie cell. The scan inputs are left out,
+since ``scan_en`` is 0 in the functional mode. 1.3's netlist fails it with
+29 registers of the control registers, sequencer, edge fitter, bridge and
+linearizer, and 1.4's passes. The bench of 1.3, with its core reset run and
+the channel table's simulation model, passes on 1.4's RTL, and the planted
+fault of 1.3, the enable registers cleared by ``rst_n`` again, fails it.
+
+14.3 Method
+-----------
+
+The start is release 1.3's final database, which ``make`` rebuilds and a
+start check holds to its sha256. A scripted stage finds the registers and
+gates by query and edits connections only, with gates from the spare groups
+of release 1.1. The following table lists the edits.
+
+=============================  ==========================================================
+Register or pin                Edit
+=============================  ==========================================================
+``reg_valid``, ``chan_rd_en``  reset pin to the nearest tie-high cell with a free output
+``core_state``, three bits     reset pin to a tie-high cell; D through a NAND2 and an
+that reset to 0                inverter, with the core reset's leaf net as the second input
+``core_state``, RECOVER        reset pin to a tie-high cell; D from a NAND2 of the inverted
+                               next state and the reset leaf, so the register holds the
+                               state itself, and its output takes the loads of the
+                               inverter that restored it
+``pin_ren``'s register         D from ``status_busy`` through two inverters, output to the
+                               busy term of the access rules and to the accepting gate of
+                               ``table_access``
+``A_REN``                      from a NAND2 of the ``A_MEN`` net and the inverted ``A_WEN``
+                               net, after their hold cells, through a drive-2 inverter;
+                               the pin's antenna diode moves with it
+=============================  ==========================================================
+
+No cell is added, removed, resized or moved. The changed nets are routed by
+release 1.2's scratch-session stage, nets that lose a pin are routed again
+whole as in 1.3, and the output nets of freed cells lose their wiring. The
+690 um route from ``status_busy`` ends on the first inverter, because on the
+register's D pin alone its Metal3 broke the antenna ratio (349 against
+200), and the drive-2 inverter keeps ``A_REN``'s slew within the macro's
+0.595 ns, which a NOR2 missed (0.626 ns at the slow corner).
+
+14.4 Sign-off
+-------------
+
+The sign-off of run 22 passes in both modes at every corner, with the same
+setup and hold slack as 1.3 in the functional mode (+0.053 ns at the slow
+corner, +0.030 ns at the fast corner). Its equivalence check compares the
+layout with 1.3's reference netlist in which ``control_regs``,
+``reg_bridge`` and ``linearizer``, the modules that the patch changes, are
+taken from the synthesis of 1.4's RTL. The new reset path of ``core_state``,
+from the reset synchronizer through the reset tree and the spare gates,
+keeps +2.301 ns of setup at the slow corner, and ``A_REN``, now a gate
+output, keeps +5.801 ns of setup and +0.365 ns of hold against ``A_CLK``.

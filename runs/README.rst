@@ -50,6 +50,9 @@ Run    Commit     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 21     58ea1ee    1.3 metal ECO,    +0.053    0.000     +0.030     n/a       0      1,415,845   run21_reset_eco.rst
                   sign-off, PASS,
                   recorded
+22     ed5cc5c    1.4 metal ECO,    +0.053    0.000     +0.030     n/a       0      1,415,845   run22_table_eco.rst
+                  sign-off, PASS,
+                  recorded
 =====  =========  ================  ========  ========  =========  ========  =====  ==========  ====================================
 
 Runs 1 and 3 ran on RTL that was not committed on its own. Run 1 had neither
@@ -99,7 +102,10 @@ signed off release 1.3's metal ECO on the working build; its figures are
 sign-off's, and overflow is n/a because only four nets were routed, in a
 scratch session. Its sign-off of 1.0 with ``--record`` renewed 1.0's rows
 of runs/signoff.csv, in which only ``timed_endpoints`` moved, since the
-shift mode now times ``scan_en``.
+shift mode now times ``scan_en``. Run 22 signed off release 1.4's metal
+ECO on the working build after four trial layouts; its figures are
+sign-off's, overflow is n/a as for run 21, and the area is unchanged, since
+no cell was added or removed.
 
 runs/signoff.csv is generated, not edited. ``make signoff
 SIGNOFF_FLAGS=--record`` has ``signoff run --record`` write it with the
@@ -124,4 +130,5 @@ mutants.rst                    mutant survivors
 handoff_checks.rst             hand-off abstract, SDCs, models, pixel latency
 check_models_shift.rst         shift-mode models against the block's shift timing
 run16_metal.rst                held wiring of a metal ECO (``check-held-wires``)
+run22_table_eco.rst            channel-table pin registers against asynchronous clears
 =============================  ===================================================

@@ -55,3 +55,17 @@ fanbeam_reset,setup_slack_ns,0.052919
 fanbeam_reset,synth_cells,86118
 fanbeam_reset,timed_endpoints,52740
 fanbeam_reset,wire_length_um,4.78978e+06
+fanbeam_table,bench_cycles_per_view,1024
+fanbeam_table,cell_area_um2,1.41585e+06
+fanbeam_table,core_area_um2,3.9496e+06
+fanbeam_table,die_area_um2,4.07405e+06
+fanbeam_table,excepted_endpoints,4727
+fanbeam_table,exceptions,12
+fanbeam_table,hold_slack_ns,0.030493
+fanbeam_table,max_delays_ns,8
+fanbeam_table,period_ns,8.333
+fanbeam_table,power_mw,75.276
+fanbeam_table,setup_slack_ns,0.052728
+fanbeam_table,synth_cells,86531
+fanbeam_table,timed_endpoints,52728
+fanbeam_table,wire_length_um,4.79406e+06

@@ -13,19 +13,23 @@ in IHP SG13G2 on a yield-approved cell list, with a 120 MHz core clock, a
 The RTL is frozen (specification, section 9.5). `make signoff` takes the
 design from a clean checkout to GDS, through three ECO rounds on the routed
 database, runs the complete sign-off with the project's own checks, and
-beside it builds release 1.1's ECO on that database, release 1.2's
-metal-only ECO on 1.1's and release 1.3's metal-only ECO on 1.2's, signs
-each off and builds and checks the hand-off views of 1.3's layout. From the
-start it also builds release 2.0's layout with 2.0's own flow, runs its own
-checks and signs it off.
+beside it builds release 1.1's ECO on that database and the metal-only ECOs
+of releases 1.2, 1.3 and 1.4, each on the release before it, signs each off
+and builds and checks the hand-off views of 1.4's layout. From the start it
+also builds release 2.0's layout with 2.0's own flow, runs its own checks
+and signs it off.
+
+Release 1.4 is a metal-only ECO on release 1.3's layout. Every register
+that drives a pin of the channel table now loads only from registers
+without an asynchronous clear, so that a core reset near a clock edge can
+no longer split a table write between its old and new address or data.
+Run 22, on the working build, signed it off (section "Release 1.4" below).
+No `make signoff` run has been made with its 1.4 branch.
 
 Release 1.3 is a metal-only ECO on release 1.2's layout. The channel
-table's enable registers lose their asynchronous clear, so that a core
-reset can no longer move the macro's enables between clock edges, and the
-shift mode times `scan_en` to every scan flop and clock gate. Run 21, on
-the working build rebuilt on this machine from the committed files, signed
-it off (section "Release 1.3" below). No release run from an empty build
-folder has been made for it yet.
+table's enable registers lose their asynchronous clear, and the shift mode
+times `scan_en` to every scan flop and clock gate. Run 21, on the working
+build rebuilt on this machine from the committed files, signed it off.
 
 Release 2.0, a new layout of 1.2's function with 15% less power and its
 own outline, has its RTL frozen and its first full pass signed off with
@@ -46,31 +50,32 @@ and adds spare cells, is run 15 (commit d1cead4), and release 1.0 is run 11
 
 ## Targets and results
 
-Figures come from run 21 on commit 58ea1ee, the working run of 1.3, from
+Figures come from run 22 on commit ed5cc5c, the working run of 1.4, from
+run 21 on commit 58ea1ee, the working run of 1.3, from
 run 17 on commit 6cae0c8, the release run of 1.2, from
 run 15 on commit d1cead4, the release run of 1.1, and for release 1.0 from
 run 11 on commit 609fc6b (extracted parasitics, sign-off command and the
-project's own checks). Releases 1.1,
-1.2 and 1.3 are timed on the kit's standard-cell views (revision 0.1.4) at
+project's own checks). Releases 1.1
+to 1.4 are timed on the kit's standard-cell views (revision 0.1.4) at
 every corner, and release 1.0 on the flow scripts' platform copy (revision
 0.1.3). runs/README.rst names each run.
 
-| Target | Requirement | 1.3, run 21 | 1.2, run 17 | 1.1, run 15 | 1.0, run 11 | Source |
-|---|---|---|---|---|---|---|
-| Core clock | 120 MHz, slow corner | setup WNS +0.053 ns, no endpoint misses | setup WNS +0.053 ns, no endpoint misses | +0.050 ns | +0.099 ns | sign-off `slack` |
-| Fabric clock | 75 MHz | met | met | met | met | sign-off `slack` |
-| Hold | slow and fast corners | WNS +0.030 ns at the fast corner | WNS +0.030 ns at the fast corner | +0.030 ns | +0.041 ns | sign-off `slack` |
-| Window request ports | 3.3 ns budgets (1.2's own targets: 1.0 ns at `win_ready` with 4.3 ns, 3.0 ns at `win_valid`) | `win_ready` +1.126 ns with 4.3 ns, `win_valid` +3.151 ns | `win_ready` +1.132 ns with 4.3 ns, `win_valid` +3.151 ns | +1.704 ns, +0.838 ns | +0.099 ns with 3.3 ns, +3.464 ns | sign-off `slack` |
-| Throughput | 1,024 cycles per view per tile at 2 lanes | 1,024 | 1,024, every view, tile changes cost 0 cycles | same | same | bench `workload`, sign-off `goals` |
-| Pixel update latency | at most 20 cycles | 13 cycles | 13 cycles on every one of 1,058,816 updates | same | same | `check-latency` |
-| Size | about 32,000 cells | as 1.2, no cell added or removed | 79,921 logic cells | 79,914 | 79,722 | sign-off `size`, specification, section 9.5 |
-| Utilization | 52% at start | 51.96%, 59.78% | 51.96% from synthesis, 59.8% in the final database | same | 51.96%, 59.4% | `check-outline` |
-| Outline | 1.5:1, fixed at RTL freeze | same | 2,472.00 x 1,648.08 um die (1.4999), 4,074,054 um2 | same | same | `check-outline`, sign-off `goals` and `frozen` |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | clk 2.247 ns and 0.292 ns, hclk 0.753 ns and 0.028 ns | clk 2.246 ns and 0.292 ns, hclk 0.753 ns and 0.028 ns | same | clk 2.254 and 0.299 ns, hclk 0.753 and 0.028 ns | `check-clock-final` |
-| Hold buffers | under 8% of cell area | 1.44% | 1.44% | 1.44% | 1.45% | `check-hold-final` |
-| Static IR drop | 3% per rail | 0.238% on the worst rail | 0.238% on VDD, 0.2295% on VSS | same | 0.235%, 0.226% | sign-off `ir` |
-| Routing layers | signals on Metal1 to Metal5, TopMetal2 empty | 0 shapes on TopMetal2 | 0 shapes on TopMetal2 | same | same | `check-tm2` |
-| Cell list | approved cells only | no other master | no other master in the final netlist or database | same | same | `check-cells` |
+| Target | Requirement | 1.4, run 22 | 1.3, run 21 | 1.2, run 17 | 1.1, run 15 | 1.0, run 11 | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock | 120 MHz, slow corner | setup WNS +0.053 ns, no endpoint misses | setup WNS +0.053 ns, no endpoint misses | setup WNS +0.053 ns, no endpoint misses | +0.050 ns | +0.099 ns | sign-off `slack` |
+| Fabric clock | 75 MHz | met | met | met | met | met | sign-off `slack` |
+| Hold | slow and fast corners | WNS +0.030 ns at the fast corner | WNS +0.030 ns at the fast corner | WNS +0.030 ns at the fast corner | +0.030 ns | +0.041 ns | sign-off `slack` |
+| Window request ports | 3.3 ns budgets (1.2's own targets: 1.0 ns at `win_ready` with 4.3 ns, 3.0 ns at `win_valid`) | `win_ready` +1.126 ns with 4.3 ns, `win_valid` +3.151 ns | `win_ready` +1.126 ns with 4.3 ns, `win_valid` +3.151 ns | `win_ready` +1.132 ns with 4.3 ns, `win_valid` +3.151 ns | +1.704 ns, +0.838 ns | +0.099 ns with 3.3 ns, +3.464 ns | sign-off `slack` |
+| Throughput | 1,024 cycles per view per tile at 2 lanes | 1,024 | 1,024 | 1,024, every view, tile changes cost 0 cycles | same | same | bench `workload`, sign-off `goals` |
+| Pixel update latency | at most 20 cycles | 13 cycles | 13 cycles | 13 cycles on every one of 1,058,816 updates | same | same | `check-latency` |
+| Size | about 32,000 cells | as 1.3, no cell added or removed | as 1.2, no cell added or removed | 79,921 logic cells | 79,914 | 79,722 | sign-off `size`, specification, section 9.5 |
+| Utilization | 52% at start | 51.96%, 59.78% | 51.96%, 59.78% | 51.96% from synthesis, 59.8% in the final database | same | 51.96%, 59.4% | `check-outline` |
+| Outline | 1.5:1, fixed at RTL freeze | same | same | 2,472.00 x 1,648.08 um die (1.4999), 4,074,054 um2 | same | same | `check-outline`, sign-off `goals` and `frozen` |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | clk 2.247 ns and 0.293 ns, hclk 0.753 ns and 0.028 ns | clk 2.247 ns and 0.292 ns, hclk 0.753 ns and 0.028 ns | clk 2.246 ns and 0.292 ns, hclk 0.753 ns and 0.028 ns | same | clk 2.254 and 0.299 ns, hclk 0.753 and 0.028 ns | `check-clock-final` |
+| Hold buffers | under 8% of cell area | 1.44% | 1.44% | 1.44% | 1.44% | 1.45% | `check-hold-final` |
+| Static IR drop | 3% per rail | 0.238% on the worst rail | 0.238% on the worst rail | 0.238% on VDD, 0.2295% on VSS | same | 0.235%, 0.226% | sign-off `ir` |
+| Routing layers | signals on Metal1 to Metal5, TopMetal2 empty | 0 shapes on TopMetal2 | 0 shapes on TopMetal2 | 0 shapes on TopMetal2 | same | same | `check-tm2` |
+| Cell list | approved cells only | no other master | no other master | no other master in the final netlist or database | same | same | `check-cells` |
 
 The size is about 2.5 times the requirements' figure. The kit has no adder
 cells, and the lanes, the filter and the linearizer are built mostly of
@@ -369,12 +374,8 @@ Open in release 1.3:
 - No release run from an empty build folder (`make signoff
   SIGNOFF_FLAGS=--release`) has been made for 1.3, and `make signoff` has
   not run with its 1.3 branch; run 21 ran the same stages and checks one by
-  one on the working build.
-- The first `clk` edge after `rst_n` falls samples the requests that the
-  asynchronous clear is removing, so the enable registers act as
-  synchronizers at that edge. A host write in flight at that edge can leave
-  the enables and the address and data registers settled on different
-  sides (specification, section 13.2). No simulation shows it.
+  one on the working build. Since 1.4, `make signoff` builds no views of
+  1.3.
 - The new test aims its write resets at the write's pin cycle by the
   bridge's present pipeline depth; the bench cannot see from the ports
   whether a reset hit that cycle (a probe inside the design in a scratch
@@ -389,6 +390,105 @@ Open in release 1.3:
   and `fanbeam_metal:record` stand in signoff/pending until those sign-offs
   are recorded again.
 - The open items of release 1.2 above stand for 1.3 too.
+
+## Release 1.4
+
+Release 1.4 is a metal-only ECO on release 1.3's layout (specification,
+section 14). In 1.3 the channel table's pin registers loaded from the
+bridge's request, the busy state and the linearizer's read request, which
+a core reset clears at any point of the `clk` cycle, so a reset near the
+edge at which a host write reached the pin registers could leave the write
+enable, address and data registers settled on different sides of it. In
+1.4 the bridge's state register resets at the clock edge, the bridge's
+request and the linearizer's read request have no reset, the access rules
+read busy from a register, and `A_REN` is formed from the other two
+enables. A table write that the bridge took before a core reset then
+lands whole or not at all. Its figures come from run 22 on the working
+build (runs/run22_table_eco.rst), commit ed5cc5c, on 1.3's final database
+as run 21 built it.
+
+Release 1.4's parts are in eco/table/. It reuses release 1.2's
+scratch-session route (eco/metal/route.py, which now empties the wiring of
+a net left with one pin), final stage and reference script, and 1.3's
+bench and channel-table model. Every earlier release's scripts and patches
+stay in use, since each release is built on the one before.
+
+| File | Role |
+|---|---|
+| rtl.patch | after 1.3's patch: `core_state` with a synchronous reset, `reg_valid` and `chan_rd_en` without reset, `access_busy` for the access rules, `A_REN` from `pin_men` and `pin_wen` |
+| faults/async_enable_clear.patch | planted fault: the enable registers cleared by `rst_n` again |
+| design.json | the patched sources |
+| rewire.py | connection edits on 1.3's database (specification, section 14.3) |
+
+scripts/check_table_inputs.py is the netlist check of the mend: it fails
+when a register that drives a pin of the channel table, or a register that
+it loads from through logic, has a clear or preset pin that a tie cell
+does not hold. `make check-table-inputs` runs it on 1.4's final netlist,
+and `make check-table-inputs-start` requires it to fail on 1.3's, which it
+does with 29 registers. signoff/fanbeam_table.toml is 1.3's configuration
+with a `[frozen]` table against 1.3's database, the new planted fault and
+the same clock arrival goals.
+
+Run 22's results:
+- **SIGNOFF PASS fanbeam_table**: 31 checks passed (rebuilt, levels and
+  record not applicable, the last since `--record` wrote 1.4's 14 rows of
+  runs/signoff.csv), DRC with the kit's extra rules
+  included and no violation, LVS, equivalence with 1.3's reference in
+  which `control_regs`, `reg_bridge` and `linearizer` come from the
+  synthesis of 1.4's RTL, gate-level simulation of all twelve runs on both
+  netlists with the channel-table model, the planted fault and the clock
+  arrival goals. Power 75.276 mW at the workload (1.3:
+  75.274 mW), static IR drop 0.238% on the worst rail.
+- Setup WNS +0.053 ns at the slow corner and hold WNS +0.030 ns at the
+  fast corner in the functional mode, as in 1.3. `win_ready` keeps +1.126
+  ns with 4.3 ns and `win_valid` +3.151 ns, as in 1.3. `frozen` passes
+  with no cell added, removed, resized or moved; every net but the 40
+  edited ones keeps its pins and wiring (`check-table-wires`, the 2,189
+  clock nets among them).
+- The channel table's enables are timed against `A_CLK` from `pin_men`
+  and `pin_wen`: worst setup +5.801 ns (`A_REN`, slow corner), worst hold
+  +0.223 ns (`A_WEN`, fast corner). `core_state`'s new synchronous reset
+  path from the reset synchronizer keeps +2.301 ns of setup at the slow
+  corner.
+- `check-table-inputs` passes on 1.4's final netlist (44 pin registers,
+  101 registers behind them, none with a clear or preset) and
+  `check-table-inputs-start` sees it fail on 1.3's.
+- Masks: Metal1 to Metal5 and Via1 to Via4 change (nine); TopVia1,
+  TopMetal1, TopVia2 and TopMetal2 stay. 46 connection edits on 40 nets,
+  with 12 spare cells of 1.1's groups and six reset pins moved to tie-high
+  cells 25 to 134 um away; four cells are freed and stay in place with
+  their outputs open.
+- Every own check passed on 1.4's layout (clock insertion 2.247 ns and
+  skew 0.293 ns on `clk`, 0.753 ns and 0.028 ns on `hclk`, hold cells
+  1.44%, 59.78% utilization), as did `check-table-start`.
+- The bench's twelve runs pass on the RTL and both netlists, and the
+  planted fault fails the core reset and reset sweep runs (`make
+  table-fault`). Coverage 99.7% of lines and branches; 29 of 30 and 17 of
+  20 mutants caught, with the four sequencer survivors of 1.3.
+- In the shift mode setup WNS falls from +2.996 ns to +2.313 ns at the
+  slow corner: with `test_mode` the core reset comes straight from `rst_n`,
+  whose maximum delay now reaches `core_state`'s D inputs through the
+  reset tree and the new gates. Hold in the shift mode is +0.030 ns at the
+  fast corner, as in 1.3.
+
+Its views are those of 1.3 written again from 1.4's layout, with the same
+checks. The integration notes' section 13 gives what the chip reads again
+and what stays.
+
+Open in release 1.4:
+- `make signoff` has not run with its 1.4 branch, and no release run from
+  an empty build folder has been made for 1.4; run 22 ran the same stages
+  and checks one by one on the working build.
+- The netlist check proves structure, not timing: a register without a
+  clear that samples a signal the reset changes near its clock edge (the
+  bridge's request, the busy register, the linearizer's read request) can
+  still go metastable, and only its own settling within the cycle, which
+  no check measures, keeps the registers behind it consistent.
+- No simulation with extracted delays sweeps the core reset across the
+  clock edge of a table write; the mend rests on the netlist check and on
+  the 1.3 bench, whose zero-delay runs cannot show the case.
+- The open items of release 1.3 above stand for 1.4 too, but for its
+  hazard, which 1.4 mends.
 
 ## Release 2.0
 
@@ -479,16 +579,16 @@ Open in release 2.0:
 - 2.0's die-area goal is not yet in its locked limits (2,466.24 x 1,644.30
   um, 4,055,238 um2, frozen at its RTL freeze).
 - Views of 2.0, their checks and the integration notes' changes for 2.0
-  are not built yet; `make signoff` builds 1.3's views, and `make
-  handoff-metal` builds 1.2's alone.
+  are not built yet; `make signoff` builds 1.4's views, and `make
+  handoff-metal` and `make handoff-reset` build 1.2's and 1.3's alone.
 - `make signoff` has not run with all four releases; its 2.0 branch ran
   here stage by stage on the working build.
 - Sizing after closure (measure 6) is not tried.
-- 2.0's RTL carries release 1.3's patch (the channel table's enable
-  registers without reset) and its bench 1.3's bench patch and channel-table
-  model since run 21, where `make lp-bench` passed with coverage and
-  mutants. Run 20's layout and figures predate that patch; 2.0's next full
-  pass takes it.
+- 2.0's RTL carries release 1.3's and 1.4's patches (the channel table's
+  access path without asynchronous clear) and its bench 1.3's bench patch
+  and channel-table model, with which `make lp-bench` passed with coverage
+  and mutants in run 22. Run 20's layout and figures predate both patches;
+  2.0's next full pass takes them.
 - The linearizer's gate closing one cycle early is caught by its assertion
   in every bench run, but by the benches' own checks only in the `edge`
   run; the planted fault (the per-view gate) fails every run of both
@@ -548,10 +648,18 @@ Closed:
   nets, every other net's wiring held; SIGNOFF PASS on the working build
   in run 21 (commit 58ea1ee), with its own checks, views and view checks.
 - Interface specification: wait states, core reset release and minimum
-  length, and register and handshake behaviour stated from the design.
+  length, and register and handshake behaviour stated from the design,
+  and the register wait states after one idle bus cycle.
+- Release 1.4: the metal-only ECO on release 1.3's layout that removes
+  every asynchronous clear from the channel table's access path, so that a
+  core reset can no longer split a table write (1.3's open hazard), with a
+  netlist check that fails on 1.3's netlist and passes on 1.4's; 46
+  connection edits on 40 nets with 12 spare cells, every other net's wiring
+  held; SIGNOFF PASS on the working build in run 22, with its own checks,
+  views and view checks.
 
-Open: the items listed under releases 1.2, 1.3 and 2.0, which include those
-of releases 1.0 and 1.1 that 1.2 does not close.
+Open: the items listed under releases 1.2, 1.3, 1.4 and 2.0, which include
+those of releases 1.0 and 1.1 that 1.2 does not close.
 
 ## Hand-off
 
@@ -567,9 +675,9 @@ slack (`check-handoff-sdc`). doc/integration.rst holds the integration
 notes. The following table gives the mean clock arrival at the registers of
 each domain, from run 17's sign-off of release 1.2, for balancing with the
 neighbours' trees (integration notes, section 4). Release 1.1's lie within
-0.00002 ns of them, release 1.0's within 0.001 ns, and release 1.3's
-(run 21) within 0.001 ns. `make signoff` writes the views from release 1.3's
-layout.
+0.00002 ns of them, release 1.0's within 0.001 ns, and those of release
+1.3 (run 21) and 1.4 (run 22) within 0.001 ns. `make signoff` writes the
+views from release 1.4's layout.
 
 | Corner | `clk` (ns) | `hclk` (ns) |
 |---|---|---|
@@ -590,13 +698,14 @@ coverage and mutants through `signoff run --only`, the latency run, the
 ECO's patched bench (`make eco-bench`), the planted fault against the
 locked bench (`make eco-fault-locked`), the same two for the metal ECO
 (`make metal-bench`, `make metal-fault-locked`), release 1.3's bench and
-its planted fault (`make reset-bench`, `make reset-fault`), release 2.0's bench with
+its planted fault (`make reset-bench`, `make reset-fault`), the same two for
+release 1.4 (`make table-bench`, `make table-fault`), release 2.0's bench with
 coverage and mutants, the locked bench on 2.0's RTL and its planted fault
 against it (`make lp-bench`, `make lp-fault-locked`), the flow through
 global placement with the floorplan check and `signoff run --early` on the
 placed database, and the same for 2.0's flow (`make lp-early`). `.ci/run`
-passed on a clean clone with an empty HOME at commit 58ea1ee in 74
-minutes, with sign-off runs beside it, and in 30 minutes at commit a9e8ff8
+passed on a clean clone with an empty HOME at commit ed5cc5c in 58
+minutes, with a sign-off run beside it, and in 30 minutes at commit a9e8ff8
 on a quieter machine.
 
 | Target | Result |
@@ -610,20 +719,23 @@ on a quieter machine.
 | `make final` | final database, netlist, SPEF and GDS |
 | `make eco-final` | release 1.1's ECO on the final database: patched synthesis, netlist patch, routing, repair rounds, final layout in build/eco/flow |
 | `make metal-final` | release 1.2's metal ECO on 1.1's final database: patched synthesis, connection edits, scratch-session route and splice, final layout in build/metal/flow, equivalence reference |
-| `make signoff` | release 1.0's flow, own checks and `signoff run`; beside them 1.1's ECO, its own checks and `signoff run`; once 1.1 is built, 1.2's metal ECO, its own checks, `signoff run`, hand-off views and their checks; and from the start, beside 1.0's flow, release 2.0's flow, its own checks, its planted fault against the locked bench and `signoff run`; logs in build/signoff_branches |
+| `make signoff` | release 1.0's flow, own checks and `signoff run`; beside them 1.1's ECO, its own checks and `signoff run`; once 1.1 is built, 1.2's metal ECO, its own checks and `signoff run`, and in the same way 1.3's and 1.4's, with 1.4's hand-off views and their checks; and from the start, beside 1.0's flow, release 2.0's flow, its own checks, its planted fault against the locked bench and `signoff run`; logs in build/signoff_branches |
 | `make eco-fault-locked` | the ECO's faults check on a copy with the locked bench, which must miss the planted fault |
 | `make metal-fault-locked` | the metal ECO's faults check on a copy with the locked bench; prints whether it catches the planted fault |
 | `make reset-final` | release 1.3's metal ECO on 1.2's final database: patched synthesis, connection edits, scratch-session route and splice, final layout in build/reset/flow, equivalence reference |
 | `make reset-bench`, `make reset-fault` | release 1.3's patched RTL and bench through signoff, and its planted fault against that bench |
-| `make check-eco-start`, `make check-metal-start`, `make check-reset-start` | release 1.0's, 1.1's and 1.2's rebuilt final.odb against the sha256 of run 11's, run 15's and run 21's |
-| `make check-held-wires`, `make check-reset-wires` | every net of 1.2 (1.3) that no edit names against 1.1's (1.2's) pins and wiring |
+| `make table-final` | release 1.4's metal ECO on 1.3's final database: patched synthesis, connection edits, scratch-session route and splice, final layout in build/table/flow, equivalence reference |
+| `make table-bench`, `make table-fault` | release 1.4's patched RTL with 1.3's bench through signoff, and its planted fault against that bench |
+| `make check-table-inputs`, `make check-table-inputs-start` | the channel table's pin registers against asynchronous clears on 1.4's final netlist, and the same check failing on 1.3's |
+| `make check-eco-start`, `make check-metal-start`, `make check-reset-start`, `make check-table-start` | release 1.0's, 1.1's, 1.2's and 1.3's rebuilt final.odb against the sha256 of run 11's, run 15's, run 21's and run 21's |
+| `make check-held-wires`, `make check-reset-wires`, `make check-table-wires` | every net of 1.2 (1.3, 1.4) that no edit names against 1.1's (1.2's, 1.3's) pins and wiring |
 | `make handoff` | after a sign-off run: LEF abstract, Liberty models of both modes, netlist, SPEF, GDS, SDCs, pin table |
 | `make handoff-eco` | release 1.1's views from its layout, in build/handoff_eco |
 | `make lp-src`, `make lp-bench` | release 2.0's patched sources; its bench, coverage and mutants through signoff |
 | `make lp-bench-locked`, `make lp-fault-locked` | the locked bench on 2.0's RTL, and the planted fault against it; prints whether it catches the fault |
 | `make lp-place`, `make lp-early` | 2.0's flow through placement with the floorplan check, and `signoff run --early` on it |
 | `make lp-final` | 2.0's flow to its final layout in build/lp/flow |
-| `make handoff-metal` | release 1.2's views from its layout, in build/handoff_metal |
+| `make handoff-metal`, `make handoff-reset` | release 1.2's (1.3's) views from its layout, in build/handoff_metal (build/handoff_reset) |
 | `make check-latency` | pixel update latency of the RTL against 20 cycles |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make bench`, `make coverage`, `make mutants` | the bench checks through signoff |
@@ -639,4 +751,6 @@ sign-off (20 minutes) and views with their checks (30 minutes). In run 21, on a 
 and 1.2 from an empty build folder in 3 h 33 min, with CI runs and
 sign-offs beside it for part of that time, and release 1.3's stages then
 took 18 minutes, a first route that left three violations and a second
-run of 1.2's route stage included.
+run of 1.2's route stage included. In run 22 each trial of release 1.4's
+stages took about 8 minutes (connection edits 13 s, route 2.5 minutes,
+final stage 4 minutes), and its sign-off 75 minutes, 53 of them in DRC.
