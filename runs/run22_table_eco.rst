@@ -203,10 +203,14 @@ Not run or not checked
   one by one on the working build. A ``make -n signoff`` meant as a dry
   run started the branches' sign-offs, since the recipe calls ``$(MAKE)``,
   and they were stopped.
-- Sign-offs of 1.1 and 1.2 with ``--record`` were started beside 1.4's
-  and stopped before they ended, the last time to end the out-of-memory
-  kills, so ``fanbeam_eco:record`` and ``fanbeam_metal:record`` stay
-  pending.
+- A sign-off of 1.1 with ``--record`` was started beside 1.4's and
+  stopped to end the out-of-memory kills, so ``fanbeam_eco:record`` stays
+  pending. 1.2's, run alone afterwards with ``-j 12 --record`` (11:40 to
+  12:37), passed 31 checks and wrote its 14 rows, in which only
+  ``timed_endpoints`` moved (43,240 to 52,746); its ``record`` check failed
+  only because the pending row ``fanbeam_metal:record`` still stood
+  ("nothing fails under the pending row ... remove the row"), and the row
+  is removed.
 - No gate-level simulation with extracted delays sweeps the core reset
   across a table write's clock edge; the netlist check is structural, and
   the settling of the registers that sample the reset's changes is not

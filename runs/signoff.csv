@@ -39,7 +39,7 @@ fanbeam_metal,period_ns,8.333
 fanbeam_metal,power_mw,75.2744
 fanbeam_metal,setup_slack_ns,0.052919
 fanbeam_metal,synth_cells,86093
-fanbeam_metal,timed_endpoints,43240
+fanbeam_metal,timed_endpoints,52746
 fanbeam_metal,wire_length_um,4.78974e+06
 fanbeam_reset,bench_cycles_per_view,1024
 fanbeam_reset,cell_area_um2,1.41585e+06

@@ -42,8 +42,9 @@ window request `win_valid` a register output again. Run 17, on commit
 bars, with the lock compared, for releases 1.0, 1.1 and 1.2, and every own
 check and hand-off check passed. That run is release 1.2, the last release
 made by a release run. Since release 1.3 the shift mode of every release's
-sign-off times `scan_en`, so the recorded figures of 1.1 and 1.2 stand in
-signoff/pending until their sign-offs are recorded again. Release 1.1, an ECO on release 1.0's layout that
+sign-off times `scan_en`, so the recorded figures of 1.1 stand in
+signoff/pending until its sign-off is recorded again; 1.2's were renewed
+in run 22. Release 1.1, an ECO on release 1.0's layout that
 registers the window handshake, signs off on the kit's current cell views
 and adds spare cells, is run 15 (commit d1cead4), and release 1.0 is run 11
 (commit 609fc6b).
@@ -385,10 +386,10 @@ Open in release 1.3:
   (`+test=core_reset +seed=2`): its 36-step sweep drops `rst_n` exactly on
   a `clk` edge, and its level check then races the reset. No listed run
   uses that seed, and the new phase avoids the clock edges.
-- The recorded figures of 1.1 and 1.2 (runs 14 and 16) no longer match
-  their sign-off, whose shift mode now times `scan_en`; `fanbeam_eco:record`
-  and `fanbeam_metal:record` stand in signoff/pending until those sign-offs
-  are recorded again.
+- The recorded figures of 1.1 (run 14) no longer match its sign-off,
+  whose shift mode now times `scan_en`; `fanbeam_eco:record` stands in
+  signoff/pending until that sign-off is recorded again. 1.2's rows were
+  renewed in run 22 (only `timed_endpoints` moved, 43,240 to 52,746).
 - The open items of release 1.2 above stand for 1.3 too.
 
 ## Release 1.4
