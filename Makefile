@@ -313,7 +313,8 @@ eco-bench: eco-src
 
 # The test command of the README.
 ci: model bench coverage mutants check-latency eco-bench eco-fault-locked metal-bench metal-fault-locked \
-    reset-bench reset-fault table-bench table-fault lp-bench lp-fault-locked flow-ci early lp-early
+    reset-bench reset-fault table-bench table-fault access-bench access-fault check-access-split \
+    check-access-split-start lp-bench lp-fault-locked flow-ci early lp-early
 
 # ==============================================================================
 # Hand-off views
@@ -420,7 +421,7 @@ ECO_SETTINGS  = FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json FLOORPLAN_DB=$(
                 SCAN_REPORT=$(ECO_FLOW)/reports/e2_route.rpt SIGNOFF_NAME=fanbeam_eco \
                 SIGNOFF_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib -o $(ECO_FLOW)/final.stamp
 
-# Release 1.0 as released, and beside it the four ECOs' builds, checks and
+# Release 1.0 as released, and beside it the five ECOs' builds, checks and
 # sign-off, with the hand-off views of the last. The 1.1 branch starts the 1.2
 # branch once 1.1's final database is built, since 1.2 starts from it, and
 # each later branch starts the next in the same way. The
@@ -430,10 +431,24 @@ ECO_SETTINGS  = FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=eco/design.json FLOORPLAN_DB=$(
 # own check is open when its key, the check with the branch's prefix, stands
 # in signoff/pending.
 BRANCH_DIR := $(BUILD_DIR)/signoff_branches
+
+# Sign-off runs wait for one of two slots. Each takes about 8.5 GB, and three
+# side by side ran the machine out of memory.
+SIGNOFF_SLOTS := 1 2
+
 ECO_START_CHECKS := check-eco-start eco-fault-locked
 
 signoff:
 	@rm -rf $(BRANCH_DIR) && mkdir -p $(BRANCH_DIR) ; \
+	signoff_run () { \
+	  while true ; do \
+	    for slot in $(SIGNOFF_SLOTS) ; do \
+	      flock -n -E 75 $(BRANCH_DIR)/signoff_slot_$$slot signoff run "$$@" && return 0 || status=$$? ; \
+	      if [ $$status -ne 75 ] ; then return $$status ; fi ; \
+	    done ; \
+	    sleep 20 ; \
+	  done ; \
+	} ; \
 	own () { \
 	  for check in "$$@" ; do \
 	    if $(MAKE) --no-print-directory $$settings $$check ; then continue ; fi ; \
@@ -443,49 +458,60 @@ signoff:
 	} ; \
 	release () { \
 	  result=$(BRANCH_DIR)/release ; settings="" ; label="" ; own $(OWN_CHECKS) ; \
-	  signoff run $(SIGNOFF_CONFIG) -j 5 $(SIGNOFF_FLAGS) || echo "signoff" >> $$result.failed ; \
+	  signoff_run $(SIGNOFF_CONFIG) -j 5 $(SIGNOFF_FLAGS) || echo "signoff" >> $$result.failed ; \
+	} ; \
+	access () { \
+	  result=$(BRANCH_DIR)/access ; \
+	  if ! $(MAKE) --no-print-directory access-final ; then echo "access:build" >> $$result.failed ; return ; fi ; \
+	  settings="$(ACCESS_SETTINGS)" ; label="access:" ; own $(OWN_CHECKS) ; \
+	  settings="" ; own $(ACCESS_START_CHECKS) ; \
+	  signoff_run $(ACCESS_CONFIG) -j 6 $(SIGNOFF_FLAGS) || echo "access:signoff" >> $$result.failed ; \
+	  settings="$(ACCESS_SETTINGS) ABSTRACT_START=$(TABLE_FLOW)" ; \
+	  if $(MAKE) --no-print-directory $(ACCESS_SETTINGS) handoff ; then own $(HANDOFF_CHECKS) check-abstract-change ; \
+	  else echo "access:handoff" >> $$result.failed ; fi ; \
 	} ; \
 	table () { \
 	  result=$(BRANCH_DIR)/table ; \
-	  if ! $(MAKE) --no-print-directory table-final ; then echo "table:build" >> $$result.failed ; return ; fi ; \
+	  if ! $(MAKE) --no-print-directory table-final ; then \
+	    echo "table:build" >> $$result.failed ; echo "access:build" >> $(BRANCH_DIR)/access.failed ; return ; \
+	  fi ; \
+	  access > $(BRANCH_DIR)/access.log 2>&1 & \
 	  settings="$(TABLE_SETTINGS)" ; label="table:" ; own $(OWN_CHECKS) ; \
 	  settings="" ; own $(TABLE_START_CHECKS) ; \
-	  signoff run $(TABLE_CONFIG) -j 6 $(SIGNOFF_FLAGS) || echo "table:signoff" >> $$result.failed ; \
-	  settings="$(TABLE_SETTINGS) ABSTRACT_START=$(RESET_FLOW)" ; \
-	  if $(MAKE) --no-print-directory $(TABLE_SETTINGS) handoff ; then own $(HANDOFF_CHECKS) check-abstract-change ; \
-	  else echo "table:handoff" >> $$result.failed ; fi ; \
+	  signoff_run $(TABLE_CONFIG) -j 6 $(SIGNOFF_FLAGS) || echo "table:signoff" >> $$result.failed ; \
+	  wait ; \
 	} ; \
 	reset () { \
 	  result=$(BRANCH_DIR)/reset ; \
 	  if ! $(MAKE) --no-print-directory reset-final ; then \
-	    echo "reset:build" >> $$result.failed ; echo "table:build" >> $(BRANCH_DIR)/table.failed ; return ; \
+	    echo "reset:build" >> $$result.failed ; echo "table:build access:build" >> $(BRANCH_DIR)/table.failed ; return ; \
 	  fi ; \
 	  table > $(BRANCH_DIR)/table.log 2>&1 & \
 	  settings="$(RESET_SETTINGS)" ; label="reset:" ; own $(OWN_CHECKS) ; \
 	  settings="" ; own $(RESET_START_CHECKS) ; \
-	  signoff run $(RESET_CONFIG) -j 6 $(SIGNOFF_FLAGS) || echo "reset:signoff" >> $$result.failed ; \
+	  signoff_run $(RESET_CONFIG) -j 6 $(SIGNOFF_FLAGS) || echo "reset:signoff" >> $$result.failed ; \
 	  wait ; \
 	} ; \
 	metal () { \
 	  result=$(BRANCH_DIR)/metal ; \
 	  if ! $(MAKE) --no-print-directory metal-final ; then \
-	    echo "metal:build" >> $$result.failed ; echo "reset:build table:build" >> $(BRANCH_DIR)/reset.failed ; return ; \
+	    echo "metal:build" >> $$result.failed ; echo "reset:build table:build access:build" >> $(BRANCH_DIR)/reset.failed ; return ; \
 	  fi ; \
 	  reset > $(BRANCH_DIR)/reset.log 2>&1 & \
 	  settings="$(METAL_SETTINGS)" ; label="metal:" ; own $(OWN_CHECKS) ; \
 	  settings="" ; own $(METAL_START_CHECKS) ; \
-	  signoff run $(METAL_CONFIG) -j 6 $(SIGNOFF_FLAGS) || echo "metal:signoff" >> $$result.failed ; \
+	  signoff_run $(METAL_CONFIG) -j 6 $(SIGNOFF_FLAGS) || echo "metal:signoff" >> $$result.failed ; \
 	  wait ; \
 	} ; \
 	eco () { \
 	  result=$(BRANCH_DIR)/eco ; \
 	  if ! $(MAKE) --no-print-directory eco-final ; then \
-	    echo "eco:build" >> $$result.failed ; echo "metal:build reset:build table:build" >> $(BRANCH_DIR)/metal.failed ; return ; \
+	    echo "eco:build" >> $$result.failed ; echo "metal:build reset:build table:build access:build" >> $(BRANCH_DIR)/metal.failed ; return ; \
 	  fi ; \
 	  metal > $(BRANCH_DIR)/metal.log 2>&1 & \
 	  settings="$(ECO_SETTINGS)" ; label="eco:" ; own $(OWN_CHECKS) ; \
 	  settings="" ; own $(ECO_START_CHECKS) ; \
-	  signoff run $(ECO_CONFIG) -j 5 $(SIGNOFF_FLAGS) || echo "eco:signoff" >> $$result.failed ; \
+	  signoff_run $(ECO_CONFIG) -j 5 $(SIGNOFF_FLAGS) || echo "eco:signoff" >> $$result.failed ; \
 	  wait ; \
 	} ; \
 	lp () { \
@@ -493,7 +519,7 @@ signoff:
 	  if ! $(MAKE) --no-print-directory lp-final ; then echo "lp-build" >> $$result.failed ; return ; fi ; \
 	  settings="$(LP_SETTINGS)" ; label="lp-" ; own $(OWN_CHECKS) ; \
 	  settings="" ; own lp-fault-locked ; \
-	  signoff run $(LP_CONFIG) -j 4 $(SIGNOFF_FLAGS) || echo "lp-signoff" >> $$result.failed ; \
+	  signoff_run $(LP_CONFIG) -j 4 $(SIGNOFF_FLAGS) || echo "lp-signoff" >> $$result.failed ; \
 	} ; \
 	$(MAKE) --no-print-directory kit ; \
 	lp > $(BRANCH_DIR)/lp.log 2>&1 & \
@@ -501,10 +527,10 @@ signoff:
 	  release > $(BRANCH_DIR)/release.log 2>&1 & \
 	  eco > $(BRANCH_DIR)/eco.log 2>&1 & \
 	else \
-	  echo "build" >> $(BRANCH_DIR)/release.failed ; echo "eco:build metal:build reset:build table:build" >> $(BRANCH_DIR)/eco.failed ; \
+	  echo "build" >> $(BRANCH_DIR)/release.failed ; echo "eco:build metal:build reset:build table:build access:build" >> $(BRANCH_DIR)/eco.failed ; \
 	fi ; \
 	wait ; \
-	for branch in flow release eco metal reset table lp ; do \
+	for branch in flow release eco metal reset table access lp ; do \
 	  echo "==== $$branch branch" ; cat $(BRANCH_DIR)/$$branch.log 2>/dev/null || echo "no log" ; \
 	done ; \
 	opened=$$(cat $(BRANCH_DIR)/*.open 2>/dev/null | tr '\n' ' ' || true) ; \
@@ -975,11 +1001,11 @@ TABLE_SETTINGS = FLOW_DIR=$(TABLE_FLOW) DESIGN_JSON=eco/table/design.json FLOORP
 
 TABLE_START_CHECKS := check-table-start check-table-wires check-table-inputs check-table-inputs-start
 
-# Every net that no edit names keeps its pins and wiring, clock nets included
 # Release 1.3's views, in a folder of their own
 handoff-reset:
 	$(MAKE) --no-print-directory $(RESET_SETTINGS) HANDOFF_DIR=$(BUILD_DIR)/handoff_reset handoff
 
+# Every net that no edit names keeps its pins and wiring, clock nets included
 check-table-wires:
 	$(PYTHON) scripts/check_held_wires.py --start $(RESET_FLOW)/final.def --final $(TABLE_FLOW)/final.def \
 	  --edits $(TABLE_FLOW)/edits.txt | tee $(TABLE_DIR)/check_held_wires.txt
@@ -1003,6 +1029,138 @@ check-table-inputs-start:
 	else cat $(TABLE_DIR)/check_table_inputs_start.txt ; echo "FAIL check_table_inputs.py did not fail 1.3's netlist as it must (exit $$status)" ; exit 1 ; fi
 
 # ==============================================================================
+# Release 1.5 metal ECO
+# ==============================================================================
+
+.PHONY: access-src access-bench access-fault access-synth access-edit access-route access-final check-access-start \
+        check-access-wires check-access-inputs check-access-split check-access-split-start handoff-table
+
+# The fourth metal ECO starts from release 1.4's final database. Its RTL is a
+# patched copy with 1.3's bench, and it reuses the wiring and final stages of
+# 1.2.
+ACCESS_DIR      := $(BUILD_DIR)/access
+ACCESS_SRC      := $(ACCESS_DIR)/src
+ACCESS_FLOW     := $(ACCESS_DIR)/flow
+ACCESS_PATCHES  := $(TABLE_PATCHES) eco/access/rtl.patch
+ACCESS_PLATFORM := $(ACCESS_FLOW)/platform/ihp-sg13g2
+ACCESS_CONFIG   := signoff/fanbeam_access.toml
+ACCESS_ENV      := env FLOW_DIR=$(ACCESS_FLOW) PLATFORM_DIR=$(ACCESS_PLATFORM)
+ACCESS_LEFS     := $(ACCESS_PLATFORM)/lef/sg13g2_tech.lef $(ACCESS_PLATFORM)/lef/sg13g2_stdcell.lef \
+                   $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
+                     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+# Release 1.4's final database as run 22 built it from the 1.3 database that
+# check-table-start holds to run 21's
+ACCESS_START_SHA256 := 6198530bf71cb6609b99e5ae1fe763fd53303e48aefd783f68fd13e8e5c2767b
+
+check-access-start:
+	@found=$$(sha256sum $(TABLE_FLOW)/final.odb | cut -d' ' -f1) ; \
+	if [ "$$found" = "$(ACCESS_START_SHA256)" ] ; then echo "PASS $(TABLE_FLOW)/final.odb is release 1.4's (run 22)" ; \
+	else echo "FAIL $(TABLE_FLOW)/final.odb has sha256 $$found, release 1.4's is $(ACCESS_START_SHA256)" ; exit 1 ; fi
+
+access-src: $(ACCESS_SRC)/src.stamp
+
+$(ACCESS_SRC)/src.stamp: $(ACCESS_PATCHES) FORCE
+	@mkdir -p $(ACCESS_SRC)
+	$(STAMP) $@ -i $(ACCESS_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) -o $(ACCESS_SRC)/rtl/control_regs.sv -- bash -c ' \
+	  rm -rf $(ACCESS_SRC)/rtl $(ACCESS_SRC)/tb && cp -r rtl tb $(ACCESS_SRC)/ && \
+	  for patch in $(ACCESS_PATCHES) ; do patch -p1 -s --batch --no-backup-if-mismatch -F 0 -d $(ACCESS_SRC) < $$patch || exit 1 ; done'
+
+# The patched RTL with 1.3's bench, as the ECO's sign-off reads them, and the
+# planted fault, which that bench must catch
+access-bench: access-src
+	signoff run $(ACCESS_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/access_bench
+
+access-fault: access-src
+	signoff run $(ACCESS_CONFIG) --only faults -j 4 --out $(SIGNOFF_OUT)/access_fault
+
+access-synth: access-src
+	$(MAKE) --no-print-directory FLOW_DIR=$(ACCESS_FLOW) DESIGN_JSON=eco/access/design.json synth
+
+# The stage rules stand only where FLOW_DIR is the release's, since the
+# checks of the ECO's layout run with FLOW_DIR set to its folder.
+ifneq ($(FLOW_DIR),$(ACCESS_FLOW))
+
+$(ACCESS_FLOW)/m1_edit.stamp: $(TABLE_FLOW)/final.stamp access-synth eco/access/rewire.py eco/metal/rewire.py FORCE
+	@mkdir -p $(ACCESS_FLOW)/logs $(ACCESS_FLOW)/reports
+	$(STAMP) $@ -i $(TABLE_FLOW)/final.odb eco/access/rewire.py eco/metal/rewire.py \
+	  -o $(ACCESS_FLOW)/m1_edit.odb $(ACCESS_FLOW)/m1_edit.def $(ACCESS_FLOW)/edits.txt -- bash -o pipefail -c ' \
+	  openroad -python -no_init -exit eco/access/rewire.py --database $(TABLE_FLOW)/final.odb \
+	    --output $(ACCESS_FLOW)/m1_edit.odb --def $(ACCESS_FLOW)/m1_edit.def --edits $(ACCESS_FLOW)/edits.txt \
+	    --report $(ACCESS_FLOW)/reports/m1_edit.rpt 2>&1 | tee $(ACCESS_FLOW)/logs/m1_edit.log'
+
+access-edit: $(ACCESS_FLOW)/m1_edit.stamp
+
+# Only the changed nets are routed, among 1.4's wires, and with them the
+# scan-enable net of every flop that they reach: held, pin_wen's left a
+# Metal2 spacing violation beside its register's D pin.
+$(ACCESS_FLOW)/m2_route.stamp: $(ACCESS_FLOW)/m1_edit.stamp eco/metal/route.py eco/metal/wires.py FORCE
+	@mkdir -p $(ACCESS_FLOW)/route
+	$(STAMP) $@ -i $(ACCESS_FLOW)/m1_edit.odb $(ACCESS_FLOW)/m1_edit.def $(ACCESS_FLOW)/edits.txt \
+	  eco/metal/route.py eco/metal/wires.py $(ACCESS_LEFS) -o $(ACCESS_FLOW)/m2_route.odb -- bash -o pipefail -c ' \
+	  openroad -python -no_init -exit eco/metal/route.py --def $(ACCESS_FLOW)/m1_edit.def --lef $(ACCESS_LEFS) \
+	    --edits $(ACCESS_FLOW)/edits.txt --start $(ACCESS_FLOW)/m1_edit.odb --output $(ACCESS_FLOW)/m2_route.odb \
+	    --work $(ACCESS_FLOW)/route --report $(ACCESS_FLOW)/reports/m2_route.rpt --threads $(ROUTE_THREADS) --reroute-lost \
+	    --reroute-scan-enable \
+	    2>&1 | tee $(ACCESS_FLOW)/logs/m2_route.log'
+
+access-route: $(ACCESS_FLOW)/m2_route.stamp
+
+$(ACCESS_FLOW)/final.stamp: $(ACCESS_FLOW)/m2_route.stamp eco/metal/final.tcl flow/spef.tcl $(STAGE_INPUTS) FORCE
+	$(STAMP) $@ -i $(ACCESS_FLOW)/m2_route.odb eco/metal/final.tcl flow/spef.tcl $(STAGE_INPUTS) \
+	  -o $(ACCESS_FLOW)/final.odb $(ACCESS_FLOW)/final.gds $(ACCESS_FLOW)/final.v $(ACCESS_FLOW)/final.spef \
+	  $(ACCESS_FLOW)/final_slow.spef $(ACCESS_FLOW)/final_fast.spef -- \
+	  $(ACCESS_ENV) $(OPENROAD) -log $(ACCESS_FLOW)/logs/final.log eco/metal/final.tcl
+
+# Reference netlist of the equivalence check: 1.4's reference with the
+# module that this patch changes from the synthesis of 1.5's RTL
+$(ACCESS_FLOW)/reference.stamp: $(TABLE_FLOW)/reference.stamp access-synth eco/metal/reference.py eco/access/rtl.patch FORCE
+	$(STAMP) $@ -i $(TABLE_FLOW)/reference.v $(ACCESS_FLOW)/1_synth.v eco/metal/reference.py eco/access/rtl.patch \
+	  -o $(ACCESS_FLOW)/reference.v -- $(PYTHON) eco/metal/reference.py --base $(TABLE_FLOW)/reference.v \
+	  --patched $(ACCESS_FLOW)/1_synth.v --patch eco/access/rtl.patch --output $(ACCESS_FLOW)/reference.v
+
+endif
+
+access-final: $(ACCESS_FLOW)/final.stamp $(ACCESS_FLOW)/reference.stamp
+
+# Settings that point the checks and the views at the ECO's layout
+ACCESS_SETTINGS = FLOW_DIR=$(ACCESS_FLOW) DESIGN_JSON=eco/access/design.json FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb \
+                  SCAN_REPORT=$(ECO_FLOW)/reports/e2_route.rpt SIGNOFF_NAME=fanbeam_access \
+                  SIGNOFF_LIBERTY=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib -o $(ACCESS_FLOW)/final.stamp
+
+ACCESS_START_CHECKS := check-access-start check-access-wires check-access-inputs check-access-split \
+                       check-access-split-start
+
+# Release 1.4's views, in a folder of their own
+handoff-table:
+	$(MAKE) --no-print-directory $(TABLE_SETTINGS) HANDOFF_DIR=$(BUILD_DIR)/handoff_table handoff
+
+# Every net that no edit names keeps its pins and wiring, clock nets included,
+# but the scan-enable nets that the route stage names keep only their pins
+check-access-wires:
+	$(PYTHON) scripts/check_held_wires.py --start $(TABLE_FLOW)/final.def --final $(ACCESS_FLOW)/final.def \
+	  --edits $(ACCESS_FLOW)/edits.txt --rerouted $(ACCESS_FLOW)/route/scan_enable.txt | tee $(ACCESS_DIR)/check_held_wires.txt
+
+# 1.4's netlist check on 1.5's final netlist
+check-access-inputs:
+	$(PYTHON) scripts/check_table_inputs.py --netlist $(ACCESS_FLOW)/final.v --liberty $(TABLE_INPUT_LIBS) \
+	  | tee $(ACCESS_DIR)/check_table_inputs.txt
+
+# A core reset that reaches the linearizer one clk edge after the rest of the
+# core, with a host write sent while busy, leaves every other word of the
+# channel table as it was on 1.5's RTL. 1.4's RTL must fail the same run.
+check-access-split: access-src
+	$(PYTHON) scripts/split_reset.py --rtl $(ACCESS_SRC)/rtl --work $(ACCESS_DIR)/split | tee $(ACCESS_DIR)/split_reset.txt
+
+check-access-split-start: table-src
+	@mkdir -p $(ACCESS_DIR)
+	@$(PYTHON) scripts/split_reset.py --rtl $(TABLE_SRC)/rtl --work $(ACCESS_DIR)/split_start \
+	  > $(ACCESS_DIR)/split_reset_start.txt && status=0 || status=$$? ; \
+	if [ $$status -eq 1 ] && grep -q "SPLIT FAIL" $(ACCESS_DIR)/split_reset_start.txt ; then \
+	  echo "PASS split_reset.py fails 1.4's RTL:" ; grep "SPLIT FAIL" $(ACCESS_DIR)/split_reset_start.txt | head -5 ; \
+	else cat $(ACCESS_DIR)/split_reset_start.txt ; echo "FAIL split_reset.py did not fail 1.4's RTL as it must (exit $$status)" ; exit 1 ; fi
+
+# ==============================================================================
 # Release 2.0
 # ==============================================================================
 
@@ -1014,7 +1172,7 @@ check-table-inputs-start:
 LP_DIR      := $(BUILD_DIR)/lp
 LP_SRC      := $(LP_DIR)/src
 LP_FLOW     := $(LP_DIR)/flow
-LP_PATCHES  := $(TABLE_PATCHES) lp/rtl.patch
+LP_PATCHES  := $(ACCESS_PATCHES) lp/rtl.patch
 LP_CONFIG   := signoff/fanbeam_lp.toml
 LP_SDC      := $(LP_DIR)/flow.sdc
 

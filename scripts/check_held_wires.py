@@ -10,6 +10,11 @@
 # balances against.
 #
 #   python3 scripts/check_held_wires.py --start START.def --final FINAL.def --edits EDITS.txt
+#     [--rerouted NETS.txt]
+#
+# A net in NETS.txt, one name a line, was routed again without an edit (a
+# scan enable beside a rerouted pin). It must keep its pins and may not be a
+# clock net, and only its wiring may differ.
 
 import argparse
 import re
@@ -50,6 +55,7 @@ def main():
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", required=True)
     parser.add_argument("--edits", required=True)
+    parser.add_argument("--rerouted")
     args = parser.parse_args()
 
     edited = set()
@@ -81,7 +87,29 @@ def main():
     if unknown:
         fail(f"edited net {unknown[0]} is not in {args.final}")
 
-    held = [name for name in start if name not in edited]
+    rerouted = set()
+    if args.rerouted is not None:
+        try:
+            for number, line in enumerate(open(args.rerouted), 1):
+                fields = line.split()
+                if len(fields) != 1:
+                    fail(f"{args.rerouted}:{number}: unparsed line {line.strip()!r}")
+                rerouted.add(fields[0])
+        except OSError as error:
+            fail(f"cannot read {args.rerouted}: {error}")
+        if not rerouted:
+            fail(f"{args.rerouted} names no net")
+    for name in sorted(rerouted):
+        if name in edited:
+            fail(f"rerouted net {name} is also edited")
+        if name not in start or name not in final:
+            fail(f"rerouted net {name} is not in both DEFs")
+        if "USE CLOCK" in start[name][1]:
+            fail(f"rerouted net {name} is a clock net")
+        if start[name][1].split(" + ")[0] != final[name][1].split(" + ")[0]:
+            fail(f"rerouted net {name} changed its pins")
+
+    held = [name for name in start if name not in edited and name not in rerouted]
     changed = [name for name in held if start[name] != final[name]]
     clocks = [name for name in held if "USE CLOCK" in start[name][1]]
     moved_clocks = [name for name in clocks if name in changed]
@@ -89,6 +117,8 @@ def main():
 
     print(f"nets in the start        {len(start):8d}")
     print(f"nets that edits name     {len(edited):8d} ({len(added)} new, {len(differing_edited)} with new pins or wiring)")
+    if rerouted:
+        print(f"nets routed again        {len(rerouted):8d}, pins kept: {' '.join(sorted(rerouted))}")
     print(f"held nets                {len(held):8d}, of which {len(clocks)} clock nets")
     print(f"held nets that differ    {len(changed):8d}, of which {len(moved_clocks)} clock nets")
     for name in changed[:20]:
@@ -97,7 +127,8 @@ def main():
         fail("no clock net among the held nets; the DEFs carry no USE CLOCK")
     if changed:
         fail(f"{len(changed)} nets that no edit names changed their pins or wiring")
-    print(f"PASS every net but the {len(edited)} edited ones keeps its pins and wiring, "
+    others = f" and the {len(rerouted)} routed again" if rerouted else ""
+    print(f"PASS every net but the {len(edited)} edited ones{others} keeps its pins and wiring, "
           f"the {len(clocks)} clock nets included")
 
 

@@ -73,6 +73,8 @@ def main():
     parser.add_argument("--layers", default="Metal2-Metal5")
     parser.add_argument("--reroute-lost", action="store_true",
                         help="route the nets that lose a pin again whole instead of trimming them")
+    parser.add_argument("--reroute-scan-enable", action="store_true",
+                        help="also route again whole the scan-enable net of every flop on a rerouted net")
     args = parser.parse_args()
     started = time.time()
 
@@ -100,6 +102,20 @@ def main():
             if any(iterm.isOutputSignal() and iterm.getInst().getMaster().getName() == "sg13g2_tielo"
                    for iterm in block.findNet(name).getITerms())}
     rerouted = sorted(set(gained) | ties | (set(lost) if args.reroute_lost else set()))
+
+    # A new wire at a scan flop's D or Q pin can break Metal2 spacing against
+    # the flop's own scan-enable wire, which the router cannot move while it
+    # is held. With --reroute-scan-enable those scan-enable nets are routed
+    # again too, keeping their pins.
+    scan_enable = set()
+    if args.reroute_scan_enable:
+        for name in rerouted:
+            for iterm in block.findNet(name).getITerms():
+                enable = iterm.getInst().findITerm("SCE")
+                if enable is not None and enable.getNet() is not None:
+                    scan_enable.add(enable.getNet().getName())
+        scan_enable -= set(rerouted) | set(lost)
+        rerouted = sorted(set(rerouted) | scan_enable)
     trimmed = sorted(set(lost) - set(rerouted))
     missing = set(rerouted + trimmed) - set(routing)
 
@@ -193,13 +209,14 @@ def main():
             removed_layers |= layers_of(db_tech, dropped[name])
             report.write(f"{name}: lost {' '.join(lost[name])}, kept {len(kept[name])} of "
                          f"{len(routing[name])} elements, removed on {' '.join(sorted(layers_of(db_tech, dropped[name])))}\n")
-        report.write("\n== Rerouted nets (gained pins, or a spare group's tie net)\n\n")
+        report.write("\n== Rerouted nets (gained pins, a spare group's tie net, or a scan enable beside them)\n\n")
         for name in rerouted:
             removed_layers |= layers_of(db_tech, routing[name])
             added_layers |= layers_of(db_tech, new_routing[name])
             length = sum(abs(e[2][0] - e[3][0]) + abs(e[2][1] - e[3][1])
                          for e in new_routing[name] if e[0] == "segment") / target.getDbUnitsPerMicron()
-            change = f"gained {' '.join(gained[name])}" if name in gained else f"lost {' '.join(lost[name])}"
+            change = (f"gained {' '.join(gained[name])}" if name in gained else
+                      "scan enable beside a rerouted net" if name in scan_enable else f"lost {' '.join(lost[name])}")
             report.write(f"{name}: {change}, {len(routing[name])} elements on "
                          f"{' '.join(sorted(layers_of(db_tech, routing[name])))} replaced by "
                          f"{len(new_routing[name])} on {' '.join(sorted(layers_of(db_tech, new_routing[name])))}, "
@@ -218,6 +235,9 @@ def main():
         report.write(f"{'changed (masks)':34s} {len(changed):10d}  {' '.join(changed)}\n")
         report.write(f"{'wiring layers held':34s} {len(held_layers):10d}  {' '.join(held_layers)}\n")
         report.write(f"\n{'stage run time':34s} {time.time() - started:10.0f} s\n")
+    if args.reroute_scan_enable:
+        with open(f"{args.work}/scan_enable.txt", "w") as handle:
+            handle.write("".join(f"{name}\n" for name in sorted(scan_enable)))
     print(open(args.report).read())
     if violations > 0:
         raise RouteError(f"detailed route left {violations} violations, see {drc_report}")
