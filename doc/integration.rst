@@ -490,3 +490,46 @@ in which a run ends is refused as busy (interface specification, section
 4.1), and a table access that the core had taken before a core reset may
 complete in the first cycle of the reset. Every other behaviour at the
 ports is as in 1.3.
+
+14. Changes from 1.4
+====================
+
+Release 1.5 is a metal-only ECO on release 1.4's layout (specification,
+section 15). A host write to the channel table is performed only while the
+linearizer's read request is clear. The masks of Metal1 to Metal5 and Via1
+to Via4 change (nine masks), and every base layer, TopVia1, TopMetal1,
+TopVia2 and TopMetal2 stay as they were. 1.4's views of run 22 were not
+kept, so the following table measures 1.5's views of run 23 against 1.3's
+of run 21, which 1.4's equalled in the abstract and the SDCs (section 13),
+except where a row names 1.4.
+
+=============================  ==============  ==========================================================
+View or figure                 Chip            Measured change
+=============================  ==============  ==========================================================
+Outline, signal pins           stay            none: 2,472.00 x 1,648.08 um, 251 pins with the same
+                                               direction, use and shape
+Abstract (LEF)                 stays           none: equal byte for byte to the abstract written from
+                                               1.4's layout (``check-abstract-change``) and to 1.3's
+Base layers                    stay            the same 234,369 instances in the same places (sign-off
+                                               ``frozen`` against 1.4: no cell added, removed, resized
+                                               or moved)
+Clock insertion                stays           mean over all sinks equal to 1.3's and 1.4's at every
+                                               corner (``clk`` slow 1.985 ns, ``hclk`` 0.695 ns); the
+                                               clock nets keep their wiring
+GDS                            read again      new wiring of 5 nets on Metal1 to Metal5 and Via1 to
+                                               Via4; no shape on TopVia2 or TopMetal2
+Netlist                        read again      4 connection edits on 4 nets against 1.4, with one
+                                               spare MUX2 (specification, section 15.3)
+SPEF, three corners            read again      new extraction; the 5 nets and the coupling of their
+                                               neighbours differ
+Timing models                  read again      func models against 1.3's: the same 251 pins and 684
+                                               arcs, values within 0.018 ns (``win_count[0]``
+                                               clock-to-output at the slow corner; ``win_ready``'s
+                                               setup +0.012 ns); shift models not compared
+SDCs, both modes               stay            none: equal to 1.3's byte for byte
+=============================  ==============  ==========================================================
+
+At the ports, every behaviour is as in 1.4, cycle for cycle. A host write
+that a core reset cuts lands whole at its own address or not at all.
+``win_ready`` keeps +1.113 ns of setup with 4.3 ns of input delay at the
+slow corner (1.4: +1.126 ns).

@@ -1182,8 +1182,7 @@ Register            Reset in 1.4
 access the table in the same cycle (assertion ``a_table_port_free``). A
 table access that the bridge took before the first ``clk`` edge of a core
 reset completes in the first cycle of the reset, and its transfer receives
-ERROR: a write lands whole, at its own address with its own data, or not at
-all, and a read changes nothing. The access rules see a change of busy one
+ERROR. The access rules see a change of busy one
 ``clk`` cycle after STATUS does, so a transfer that reaches the core domain
 in the cycle in which a run ends is refused as busy, where 1.3 served it. A
 host that waits for STATUS to show the block idle, or that writes ENABLE, is
@@ -1246,3 +1245,76 @@ taken from the synthesis of 1.4's RTL. The new reset path of ``core_state``,
 from the reset synchronizer through the reset tree and the spare gates,
 keeps +2.301 ns of setup at the slow corner, and ``A_REN``, now a gate
 output, keeps +5.801 ns of setup and +0.365 ns of hold against ``A_CLK``.
+
+15. Release 1.5
+===============
+
+15.1 Reason
+-----------
+
+In release 1.4 two registers without reset, ``access_busy`` and
+``chan_rd_en``, sample logic that the core reset clears asynchronously, and
+the pin registers of the channel table combine them: ``access_busy``
+enables a host access through ``table_access``, and ``chan_rd_en`` selects
+the address. Where the reset's clear reaches the two along paths of
+different delay, they can take opposite sides of the first ``clk`` edge of a
+reset. A host write sent while STATUS.BUSY is 1 and taken by the core at that
+edge is then performed at the linearizer's address with the host's data.
+Release 1.5 mends it on 1.4's layout, in metal and via layers only.
+
+15.2 Function
+-------------
+
+The RTL change is a patch after release 1.4's, and release 2.0's RTL carries
+it too. The write enable's register loads ``table_access && reg_write &&
+!chan_rd_en``, so the register that selects the table's address also
+decides whether a host write is performed. Outside a core reset the
+linearizer and the host never access the table in the same cycle
+(assertion ``a_table_port_free``), so the gate changes nothing there, and
+every behaviour at the ports is as in 1.4, cycle for cycle. A host write cut
+by a core reset lands whole, at its own address with its own data, or not
+at all, and a read changes nothing.
+
+A simulation of the RTL tests it. In a test copy of the RTL the linearizer
+takes the core reset one ``clk`` edge after the rest of the core. The
+harness fills the whole table and starts a run. While the linearizer reads
+the table for each accepted sample, the harness sends a CHANNEL write and
+drops ``rst_n`` at one of 20 positions around the edge at which the core
+takes the write (four ``clk`` cycles with five phases each), twice over,
+and five more times at that edge with no sample accepted. After each of the
+45 resets it reads the whole table back. The run fails unless at least one
+reset cut a write at its first edge during a table read. The following
+table gives the outcome.
+
+==========  ========  =============  ================================================
+RTL         Targeted  Words changed  Outcome
+==========  ========  =============  ================================================
+1.4         10        10             the host's data in the linearizer's word
+1.5         10        0              every word as expected
+==========  ========  =============  ================================================
+
+15.3 Method
+-----------
+
+The start is release 1.4's final database, which ``make`` rebuilds and a
+start check holds to its sha256. A scripted stage finds the cells by query
+and edits four connections: the spare MUX2 of the group nearest the write
+enable's register takes the old next state on A0 and a buffered copy of
+``chan_rd_en`` on S, keeps A1 on its group's tie-low cell, and drives the
+register's D pin. No cell is added, removed, resized or moved. The changed
+nets are routed by release 1.2's scratch-session stage, together with the
+scan-enable net of every flop that they reach, since the held scan-enable
+wire beside the write enable's D pin left a Metal2 spacing violation in a
+trial route. ``chan_rd_en`` itself is not used, because its loads include
+scan flops whose scan-enable wire, routed again, broke the antenna rule.
+
+15.4 Sign-off
+-------------
+
+The sign-off of run 23 passes in both modes at every corner, with setup
+slack of +0.052 ns at the slow corner and hold slack of +0.030 ns at the
+fast corner in the functional mode, as in 1.4 within 0.001 ns. Its
+equivalence check compares the layout with 1.4's reference netlist in which
+``control_regs``, the module that the patch changes, is taken from the
+synthesis of 1.5's RTL. The write enable's register keeps +3.28 ns of setup
+at the slow corner and +0.50 ns of hold at the fast corner.

@@ -53,6 +53,12 @@ Run    Commit     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC
 22     ed5cc5c    1.4 metal ECO,    +0.053    0.000     +0.030     n/a       0      1,415,845   run22_table_eco.rst
                   sign-off, PASS,
                   recorded
+23     d8b8764    1.5 metal ECO,    +0.052    0.000     +0.030     n/a       0      1,415,845   run23_access_eco.rst
+                  make signoff:
+                  1.5 PASS,
+                  recorded; four
+                  levels lost to
+                  memory
 =====  =========  ================  ========  ========  =========  ========  =====  ==========  ====================================
 
 Runs 1 and 3 ran on RTL that was not committed on its own. Run 1 had neither
@@ -105,7 +111,9 @@ of runs/signoff.csv, in which only ``timed_endpoints`` moved, since the
 shift mode now times ``scan_en``. Run 22 signed off release 1.4's metal
 ECO on the working build after four trial layouts; its figures are
 sign-off's, overflow is n/a as for run 21, and the area is unchanged, since
-no cell was added or removed.
+no cell was added or removed. Run 23 built release 1.5's metal ECO after
+three trial layouts and ran ``make signoff`` from a clean clone on the
+working build, whose 1.5 branch passed; its figures are 1.5's sign-off's.
 
 runs/signoff.csv is generated, not edited. ``make signoff
 SIGNOFF_FLAGS=--record`` has ``signoff run --record`` write it with the
@@ -131,4 +139,5 @@ handoff_checks.rst             hand-off abstract, SDCs, models, pixel latency
 check_models_shift.rst         shift-mode models against the block's shift timing
 run16_metal.rst                held wiring of a metal ECO (``check-held-wires``)
 run22_table_eco.rst            channel-table pin registers against asynchronous clears
+run23_access_eco.rst           channel table through a late linearizer reset; held wiring with nets routed again
 =============================  ===================================================

@@ -13,6 +13,20 @@ fanbeam,setup_slack_ns,0.098942
 fanbeam,synth_cells,85877
 fanbeam,timed_endpoints,52732
 fanbeam,wire_length_um,4.75268e+06
+fanbeam_access,bench_cycles_per_view,1024
+fanbeam_access,cell_area_um2,1.41585e+06
+fanbeam_access,core_area_um2,3.9496e+06
+fanbeam_access,die_area_um2,4.07405e+06
+fanbeam_access,excepted_endpoints,4727
+fanbeam_access,exceptions,12
+fanbeam_access,hold_slack_ns,0.030493
+fanbeam_access,max_delays_ns,8
+fanbeam_access,period_ns,8.333
+fanbeam_access,power_mw,75.2768
+fanbeam_access,setup_slack_ns,0.052093
+fanbeam_access,synth_cells,86067
+fanbeam_access,timed_endpoints,52728
+fanbeam_access,wire_length_um,4.79419e+06
 fanbeam_eco,bench_cycles_per_view,1024
 fanbeam_eco,cell_area_um2,1.41585e+06
 fanbeam_eco,core_area_um2,3.9496e+06
@@ -25,7 +39,7 @@ fanbeam_eco,period_ns,8.333
 fanbeam_eco,power_mw,75.2737
 fanbeam_eco,setup_slack_ns,0.050402
 fanbeam_eco,synth_cells,86089
-fanbeam_eco,timed_endpoints,43240
+fanbeam_eco,timed_endpoints,52746
 fanbeam_eco,wire_length_um,4.78799e+06
 fanbeam_metal,bench_cycles_per_view,1024
 fanbeam_metal,cell_area_um2,1.41585e+06

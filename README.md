@@ -14,17 +14,25 @@ The RTL is frozen (specification, section 9.5). `make signoff` takes the
 design from a clean checkout to GDS, through three ECO rounds on the routed
 database, runs the complete sign-off with the project's own checks, and
 beside it builds release 1.1's ECO on that database and the metal-only ECOs
-of releases 1.2, 1.3 and 1.4, each on the release before it, signs each off
-and builds and checks the hand-off views of 1.4's layout. From the start it
+of releases 1.2, 1.3, 1.4 and 1.5, each on the release before it, signs each
+off and builds and checks the hand-off views of 1.5's layout. From the start it
 also builds release 2.0's layout with 2.0's own flow, runs its own checks
 and signs it off.
 
+Release 1.5 is a metal-only ECO on release 1.4's layout. A host write to
+the channel table is performed only when the linearizer's read request is
+clear, so a core reset that reaches the linearizer later than the rest of
+the core can no longer put a host write at the linearizer's address.
+Run 23 signed it off in the 1.5 branch of a `make signoff` run from a clean
+clone on the working build, whose other branches the out-of-memory killer
+stopped, so no `make signoff` run has yet passed at every level (section
+"Release 1.5" below).
+
 Release 1.4 is a metal-only ECO on release 1.3's layout. Every register
-that drives a pin of the channel table now loads only from registers
-without an asynchronous clear, so that a core reset near a clock edge can
-no longer split a table write between its old and new address or data.
-Run 22, on the working build, signed it off (section "Release 1.4" below).
-No `make signoff` run has been made with its 1.4 branch.
+that drives a pin of the channel table loads only from registers without
+an asynchronous clear, so a core reset changes the table's pins only at
+clock edges. Run 22, on the working build, signed it off (section
+"Release 1.4" below).
 
 Release 1.3 is a metal-only ECO on release 1.2's layout. The channel
 table's enable registers lose their asynchronous clear, and the shift mode
@@ -42,37 +50,38 @@ window request `win_valid` a register output again. Run 17, on commit
 bars, with the lock compared, for releases 1.0, 1.1 and 1.2, and every own
 check and hand-off check passed. That run is release 1.2, the last release
 made by a release run. Since release 1.3 the shift mode of every release's
-sign-off times `scan_en`, so the recorded figures of 1.1 stand in
-signoff/pending until its sign-off is recorded again; 1.2's were renewed
-in run 22. Release 1.1, an ECO on release 1.0's layout that
+sign-off times `scan_en`, so the recorded figures of 1.2 were renewed in
+run 22 and those of 1.1 in run 23. Release 1.1, an ECO on release 1.0's layout that
 registers the window handshake, signs off on the kit's current cell views
 and adds spare cells, is run 15 (commit d1cead4), and release 1.0 is run 11
 (commit 609fc6b).
 
 ## Targets and results
 
-Figures come from run 22 on commit ed5cc5c, the working run of 1.4, from
-run 21 on commit 58ea1ee, the working run of 1.3, from
+Figures come from run 23 on commit d8b8764, the 1.5 branch of a
+`make signoff` run on the working build, from run 22 on commit ed5cc5c,
+the working run of 1.4, from
 run 17 on commit 6cae0c8, the release run of 1.2, from
 run 15 on commit d1cead4, the release run of 1.1, and for release 1.0 from
 run 11 on commit 609fc6b (extracted parasitics, sign-off command and the
-project's own checks). Releases 1.1
-to 1.4 are timed on the kit's standard-cell views (revision 0.1.4) at
+project's own checks). Release 1.3's figures (run 21) equal 1.4's but for
+the `clk` skew (0.292 ns), and its section gives them. Releases 1.1
+to 1.5 are timed on the kit's standard-cell views (revision 0.1.4) at
 every corner, and release 1.0 on the flow scripts' platform copy (revision
 0.1.3). runs/README.rst names each run.
 
-| Target | Requirement | 1.4, run 22 | 1.3, run 21 | 1.2, run 17 | 1.1, run 15 | 1.0, run 11 | Source |
+| Target | Requirement | 1.5, run 23 | 1.4, run 22 | 1.2, run 17 | 1.1, run 15 | 1.0, run 11 | Source |
 |---|---|---|---|---|---|---|---|
-| Core clock | 120 MHz, slow corner | setup WNS +0.053 ns, no endpoint misses | setup WNS +0.053 ns, no endpoint misses | setup WNS +0.053 ns, no endpoint misses | +0.050 ns | +0.099 ns | sign-off `slack` |
+| Core clock | 120 MHz, slow corner | setup WNS +0.052 ns, no endpoint misses | setup WNS +0.053 ns, no endpoint misses | setup WNS +0.053 ns, no endpoint misses | +0.050 ns | +0.099 ns | sign-off `slack` |
 | Fabric clock | 75 MHz | met | met | met | met | met | sign-off `slack` |
 | Hold | slow and fast corners | WNS +0.030 ns at the fast corner | WNS +0.030 ns at the fast corner | WNS +0.030 ns at the fast corner | +0.030 ns | +0.041 ns | sign-off `slack` |
-| Window request ports | 3.3 ns budgets (1.2's own targets: 1.0 ns at `win_ready` with 4.3 ns, 3.0 ns at `win_valid`) | `win_ready` +1.126 ns with 4.3 ns, `win_valid` +3.151 ns | `win_ready` +1.126 ns with 4.3 ns, `win_valid` +3.151 ns | `win_ready` +1.132 ns with 4.3 ns, `win_valid` +3.151 ns | +1.704 ns, +0.838 ns | +0.099 ns with 3.3 ns, +3.464 ns | sign-off `slack` |
+| Window request ports | 3.3 ns budgets (1.2's own targets: 1.0 ns at `win_ready` with 4.3 ns, 3.0 ns at `win_valid`) | `win_ready` +1.113 ns with 4.3 ns, `win_valid` +3.151 ns | `win_ready` +1.126 ns with 4.3 ns, `win_valid` +3.151 ns | `win_ready` +1.132 ns with 4.3 ns, `win_valid` +3.151 ns | +1.704 ns, +0.838 ns | +0.099 ns with 3.3 ns, +3.464 ns | sign-off `slack` |
 | Throughput | 1,024 cycles per view per tile at 2 lanes | 1,024 | 1,024 | 1,024, every view, tile changes cost 0 cycles | same | same | bench `workload`, sign-off `goals` |
 | Pixel update latency | at most 20 cycles | 13 cycles | 13 cycles | 13 cycles on every one of 1,058,816 updates | same | same | `check-latency` |
-| Size | about 32,000 cells | as 1.3, no cell added or removed | as 1.2, no cell added or removed | 79,921 logic cells | 79,914 | 79,722 | sign-off `size`, specification, section 9.5 |
+| Size | about 32,000 cells | as 1.4, no cell added or removed | as 1.3, no cell added or removed | 79,921 logic cells | 79,914 | 79,722 | sign-off `size`, specification, section 9.5 |
 | Utilization | 52% at start | 51.96%, 59.78% | 51.96%, 59.78% | 51.96% from synthesis, 59.8% in the final database | same | 51.96%, 59.4% | `check-outline` |
 | Outline | 1.5:1, fixed at RTL freeze | same | same | 2,472.00 x 1,648.08 um die (1.4999), 4,074,054 um2 | same | same | `check-outline`, sign-off `goals` and `frozen` |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | clk 2.247 ns and 0.293 ns, hclk 0.753 ns and 0.028 ns | clk 2.247 ns and 0.292 ns, hclk 0.753 ns and 0.028 ns | clk 2.246 ns and 0.292 ns, hclk 0.753 ns and 0.028 ns | same | clk 2.254 and 0.299 ns, hclk 0.753 and 0.028 ns | `check-clock-final` |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | clk 2.247 ns and 0.293 ns, hclk 0.753 ns and 0.028 ns | clk 2.247 ns and 0.293 ns, hclk 0.753 ns and 0.028 ns | clk 2.246 ns and 0.292 ns, hclk 0.753 ns and 0.028 ns | same | clk 2.254 and 0.299 ns, hclk 0.753 and 0.028 ns | `check-clock-final` |
 | Hold buffers | under 8% of cell area | 1.44% | 1.44% | 1.44% | 1.44% | 1.45% | `check-hold-final` |
 | Static IR drop | 3% per rail | 0.238% on the worst rail | 0.238% on the worst rail | 0.238% on VDD, 0.2295% on VSS | same | 0.235%, 0.226% | sign-off `ir` |
 | Routing layers | signals on Metal1 to Metal5, TopMetal2 empty | 0 shapes on TopMetal2 | 0 shapes on TopMetal2 | 0 shapes on TopMetal2 | same | same | `check-tm2` |
@@ -386,10 +395,9 @@ Open in release 1.3:
   (`+test=core_reset +seed=2`): its 36-step sweep drops `rst_n` exactly on
   a `clk` edge, and its level check then races the reset. No listed run
   uses that seed, and the new phase avoids the clock edges.
-- The recorded figures of 1.1 (run 14) no longer match its sign-off,
-  whose shift mode now times `scan_en`; `fanbeam_eco:record` stands in
-  signoff/pending until that sign-off is recorded again. 1.2's rows were
-  renewed in run 22 (only `timed_endpoints` moved, 43,240 to 52,746).
+- Since the shift mode times `scan_en`, 1.2's rows of runs/signoff.csv
+  were renewed in run 22 and 1.1's in run 23; in both only
+  `timed_endpoints` moved, from 43,240 to 52,746.
 - The open items of release 1.2 above stand for 1.3 too.
 
 ## Release 1.4
@@ -403,8 +411,7 @@ enable, address and data registers settled on different sides of it. In
 1.4 the bridge's state register resets at the clock edge, the bridge's
 request and the linearizer's read request have no reset, the access rules
 read busy from a register, and `A_REN` is formed from the other two
-enables. A table write that the bridge took before a core reset then
-lands whole or not at all. Its figures come from run 22 on the working
+enables. Its figures come from run 22 on the working
 build (runs/run22_table_eco.rst), commit ed5cc5c, on 1.3's final database
 as run 21 built it.
 
@@ -477,9 +484,14 @@ checks. The integration notes' section 13 gives what the chip reads again
 and what stays.
 
 Open in release 1.4:
-- `make signoff` has not run with its 1.4 branch, and no release run from
-  an empty build folder has been made for 1.4; run 22 ran the same stages
-  and checks one by one on the working build.
+- `make signoff` has not passed with its 1.4 branch (in run 23 the
+  out-of-memory killer stopped 1.4's sign-off), and no release run from an
+  empty build folder has been made for 1.4; run 22 ran the same stages and
+  checks one by one on the working build. Since 1.5, `make signoff` builds
+  no views of 1.4 (`make handoff-table` does).
+- A core reset whose clear reaches the busy register and the linearizer's
+  read request at different times can put a host write sent while busy at
+  the linearizer's address; release 1.5 mends it.
 - The netlist check proves structure, not timing: a register without a
   clear that samples a signal the reset changes near its clock edge (the
   bridge's request, the busy register, the linearizer's read request) can
@@ -490,6 +502,105 @@ Open in release 1.4:
   the 1.3 bench, whose zero-delay runs cannot show the case.
 - The open items of release 1.3 above stand for 1.4 too, but for its
   hazard, which 1.4 mends.
+
+## Release 1.5
+
+Release 1.5 is a metal-only ECO on release 1.4's layout (specification,
+section 15). In 1.4 the busy register of the access rules and the
+linearizer's read request both sample logic that a core reset clears, and
+where the reset reached them at different times they could split one
+access: a host write sent while busy, taken at the reset's first `clk`
+edge, was written at the linearizer's address with the host's data. In 1.5
+the write enable's register also requires the read request to be clear, so
+the register that selects the address also decides the write. Its figures
+come from run 23 (runs/run23_access_eco.rst), commit d8b8764: the 1.5
+branch of a `make signoff` run from a clean clone, on the working build
+with 1.4's final database as run 22 built it.
+
+Release 1.5's parts are in eco/access/. It reuses release 1.2's
+scratch-session route, final stage and reference script, 1.3's bench and
+channel-table model, and 1.4's netlist check.
+
+| File | Role |
+|---|---|
+| rtl.patch | after 1.4's patch: `pin_wen` loads `table_access && reg_write && !chan_rd_en` |
+| faults/async_enable_clear.patch | 1.4's planted fault on 1.5's RTL: the enable registers cleared by `rst_n` again |
+| design.json | the patched sources |
+| rewire.py | connection edits on 1.4's database (specification, section 15.3) |
+
+The test of the mend is `scripts/split_reset.py` with `tb/split_reset_tb.sv`:
+a simulation of a test copy of the RTL in which the linearizer takes the
+core reset one `clk` edge late (tests/cases/late_linearizer_reset.patch),
+with CHANNEL writes sent while busy and cut by resets at their first edge
+during table reads, and the whole table read back after each reset. `make
+check-access-split` runs it on 1.5's RTL, and `make
+check-access-split-start` requires it to fail on 1.4's, where 10 of 45
+resets left the host's data in the linearizer's word. Both run in `make ci`.
+The route stage now also routes the scan-enable net of each flop on a
+rerouted net again (`--reroute-scan-enable`), and `check-access-wires`
+holds every other net's wiring and that net's pins. signoff/fanbeam_access.toml
+is 1.4's configuration with a `[frozen]` table against 1.4's database.
+
+Run 23's results:
+- **SIGNOFF PASS fanbeam_access** in the 1.5 branch of `make signoff`: 30
+  checks passed (lock, rebuilt, levels and record not applicable; lock
+  since the clone stood outside the project's folder, and `signoff run
+  --only lock` then passed in the project; record since `--record` wrote
+  1.5's 14 rows of runs/signoff.csv). DRC with the kit's extra rules
+  passed in 2,558 s, and LVS, equivalence with 1.4's reference in which
+  `control_regs` comes from the synthesis of 1.5's RTL (9,357 registers
+  and 128 outputs proved), gate-level simulation of the twelve runs on
+  both netlists with the channel-table model, 1.4's planted fault and the
+  clock arrival goals passed. Power 75.277 mW at the workload, static IR
+  drop 0.238% on the worst rail.
+- Setup WNS +0.052 ns at the slow corner (1.4: +0.053 ns) and hold WNS
+  +0.030 ns at the fast corner in the functional mode; `win_valid` keeps
+  +3.151 ns on its 3.3 ns budget; the shift mode keeps +2.313 ns of setup.
+  OpenSTA with sign-off's extraction gives the write enable's register
+  +3.28 ns of setup at the slow corner and +0.50 ns of hold at the fast
+  corner (1.4: +3.18 ns and +0.64 ns). `frozen` passes with no cell added,
+  removed, resized or moved; every net but the 4 edited ones and one
+  scan-enable net routed again keeps its pins and wiring
+  (`check-access-wires`, the 2,189 clock nets among them).
+- Masks: Metal1 to Metal5 and Via1 to Via4 change, because the old next
+  state's route over the channel table on Metal4 and Metal5 was replaced;
+  TopVia1, TopMetal1, TopVia2 and TopMetal2 stay. One spare MUX2 of 1.1's
+  groups is used and no cell is freed.
+- Every own check passed on 1.5's layout (clock insertion 2.247 ns and
+  skew 0.293 ns on `clk`, 0.753 ns and 0.028 ns on `hclk`, hold cells
+  1.44%, 59.78% utilization, 13-cycle latency), as did
+  `check-access-start`, `check-access-inputs` (44 pin registers, 101
+  behind them), `check-access-split` and `check-access-split-start`.
+- The bench's twelve runs pass on the RTL and both netlists, and 1.4's
+  planted fault fails the core reset run (`make access-fault`). Coverage
+  passes; 29 of 30 and 18 of 20 mutants are caught, and the three that
+  survive are in the sequencer (`slot_issue` and `active_gated` never
+  reset, `any_used_q` stuck at 1), as listed for 1.3 and 1.4.
+- Its views are those of 1.4 written again from 1.5's layout, and every
+  view check passed in the run: `check-abstract`, `check-pins`,
+  `check-models` (func and shift models at three corners),
+  `check-handoff-sdc`, `timing-tables` and `check-abstract-change`
+  against 1.4's layout. `win_ready` keeps +1.113 ns with 4.3 ns
+  (1.4: +1.126 ns, `scripts/port_slacks.py`). The integration notes'
+  section 14 gives what the chip reads again and what stays.
+
+Open in release 1.5:
+- No `make signoff` run has passed with every branch. Run 23's run
+  passed the 1.5 branch, but the out-of-memory killer stopped the
+  sign-offs of 1.0, 1.2, 1.3 and 1.4 and 2.0's flow when three sign-offs
+  ran side by side (each peaks near 20 GB with its DRC decks), and 1.1's
+  sign-off was stopped to keep memory for 1.5's. No release run from an
+  empty build folder has been made for 1.5.
+- The test models one skew, the linearizer's reset one `clk` edge late on
+  assertion; other late branches, a skewed release and metastability are
+  not simulated, and no gate-level run with extracted delays sweeps the
+  reset. The harness places its resets by reading internal names, and a
+  mend that refused the write before the take would leave it with no
+  targeted reset, which fails it.
+- 2.0's layout (run 20) predates the mends of 1.3, 1.4 and 1.5, which its
+  RTL patch chain now carries.
+- The open items of release 1.4 stand for 1.5 too, but for the split
+  access, which 1.5 mends.
 
 ## Release 2.0
 
@@ -580,16 +691,19 @@ Open in release 2.0:
 - 2.0's die-area goal is not yet in its locked limits (2,466.24 x 1,644.30
   um, 4,055,238 um2, frozen at its RTL freeze).
 - Views of 2.0, their checks and the integration notes' changes for 2.0
-  are not built yet; `make signoff` builds 1.4's views, and `make
-  handoff-metal` and `make handoff-reset` build 1.2's and 1.3's alone.
-- `make signoff` has not run with all four releases; its 2.0 branch ran
-  here stage by stage on the working build.
+  are not built yet; `make signoff` builds 1.5's views, and `make
+  handoff-metal`, `make handoff-reset` and `make handoff-table` build
+  1.2's, 1.3's and 1.4's alone.
+- `make signoff` has not passed with every release; its 2.0 branch ran
+  stage by stage on the working build in run 20, and in run 23 the
+  out-of-memory killer stopped 2.0's flow in global route.
 - Sizing after closure (measure 6) is not tried.
-- 2.0's RTL carries release 1.3's and 1.4's patches (the channel table's
-  access path without asynchronous clear) and its bench 1.3's bench patch
-  and channel-table model, with which `make lp-bench` passed with coverage
-  and mutants in run 22. Run 20's layout and figures predate both patches;
-  2.0's next full pass takes them.
+- 2.0's RTL carries release 1.3's, 1.4's and 1.5's patches (the channel
+  table's access path without asynchronous clear, and the host write
+  gated by the read request) and its bench 1.3's bench patch and
+  channel-table model, with which `make lp-bench` passed with coverage
+  and mutants in CI at commit d8b8764. Run 20's layout and figures predate
+  the three patches; 2.0's next full pass takes them.
 - The linearizer's gate closing one cycle early is caught by its assertion
   in every bench run, but by the benches' own checks only in the `edge`
   run; the planted fault (the per-view gate) fails every run of both
@@ -658,9 +772,19 @@ Closed:
   connection edits on 40 nets with 12 spare cells, every other net's wiring
   held; SIGNOFF PASS on the working build in run 22, with its own checks,
   views and view checks.
+- Release 1.5: the metal-only ECO on release 1.4's layout that performs a
+  host write to the channel table only while the linearizer's read
+  request is clear, so that a core reset reaching the two registers at
+  different times cannot put the write at the linearizer's address (1.4's
+  remaining hazard), with a simulation of a late linearizer reset that
+  fails on 1.4's RTL and passes on 1.5's; 4 connection edits on 4 nets
+  with one spare MUX2, every other net's wiring held but one scan-enable
+  net's; SIGNOFF PASS in the 1.5 branch of a `make signoff` run (run 23),
+  with its own checks, views and view checks.
 
-Open: the items listed under releases 1.2, 1.3, 1.4 and 2.0, which include
-those of releases 1.0 and 1.1 that 1.2 does not close.
+Open: the items listed under releases 1.2, 1.3, 1.4, 1.5 and 2.0, which
+include those of releases 1.0 and 1.1 that 1.2 does not close. No `make
+signoff` run has passed at every level.
 
 ## Hand-off
 
@@ -677,8 +801,8 @@ notes. The following table gives the mean clock arrival at the registers of
 each domain, from run 17's sign-off of release 1.2, for balancing with the
 neighbours' trees (integration notes, section 4). Release 1.1's lie within
 0.00002 ns of them, release 1.0's within 0.001 ns, and those of release
-1.3 (run 21) and 1.4 (run 22) within 0.001 ns. `make signoff` writes the
-views from release 1.4's layout.
+1.3 (run 21), 1.4 (run 22) and 1.5 (run 23) within 0.001 ns. `make
+signoff` writes the views from release 1.5's layout.
 
 | Corner | `clk` (ns) | `hclk` (ns) |
 |---|---|---|
@@ -700,14 +824,17 @@ ECO's patched bench (`make eco-bench`), the planted fault against the
 locked bench (`make eco-fault-locked`), the same two for the metal ECO
 (`make metal-bench`, `make metal-fault-locked`), release 1.3's bench and
 its planted fault (`make reset-bench`, `make reset-fault`), the same two for
-release 1.4 (`make table-bench`, `make table-fault`), release 2.0's bench with
+release 1.4 (`make table-bench`, `make table-fault`) and 1.5 (`make
+access-bench`, `make access-fault`), 1.5's split-reset test on 1.5's RTL
+and its failure on 1.4's (`make check-access-split`, `make
+check-access-split-start`), release 2.0's bench with
 coverage and mutants, the locked bench on 2.0's RTL and its planted fault
 against it (`make lp-bench`, `make lp-fault-locked`), the flow through
 global placement with the floorplan check and `signoff run --early` on the
 placed database, and the same for 2.0's flow (`make lp-early`). `.ci/run`
-passed on a clean clone with an empty HOME at commit ed5cc5c in 58
-minutes, with a sign-off run beside it, and in 30 minutes at commit a9e8ff8
-on a quieter machine.
+passed on a clean clone with an empty HOME at commit d8b8764 in 40
+minutes, with a sign-off run beside it, and at commit ed5cc5c in 58
+minutes.
 
 | Target | Result |
 |---|---|
@@ -720,7 +847,7 @@ on a quieter machine.
 | `make final` | final database, netlist, SPEF and GDS |
 | `make eco-final` | release 1.1's ECO on the final database: patched synthesis, netlist patch, routing, repair rounds, final layout in build/eco/flow |
 | `make metal-final` | release 1.2's metal ECO on 1.1's final database: patched synthesis, connection edits, scratch-session route and splice, final layout in build/metal/flow, equivalence reference |
-| `make signoff` | release 1.0's flow, own checks and `signoff run`; beside them 1.1's ECO, its own checks and `signoff run`; once 1.1 is built, 1.2's metal ECO, its own checks and `signoff run`, and in the same way 1.3's and 1.4's, with 1.4's hand-off views and their checks; and from the start, beside 1.0's flow, release 2.0's flow, its own checks, its planted fault against the locked bench and `signoff run`; logs in build/signoff_branches |
+| `make signoff` | release 1.0's flow, own checks and `signoff run`; beside them 1.1's ECO, its own checks and `signoff run`; once 1.1 is built, 1.2's metal ECO, its own checks and `signoff run`, and in the same way 1.3's, 1.4's and 1.5's, with 1.5's hand-off views and their checks; and from the start, beside 1.0's flow, release 2.0's flow, its own checks, its planted fault against the locked bench and `signoff run`; the sign-off runs wait for one of `SIGNOFF_SLOTS` (two); logs in build/signoff_branches |
 | `make eco-fault-locked` | the ECO's faults check on a copy with the locked bench, which must miss the planted fault |
 | `make metal-fault-locked` | the metal ECO's faults check on a copy with the locked bench; prints whether it catches the planted fault |
 | `make reset-final` | release 1.3's metal ECO on 1.2's final database: patched synthesis, connection edits, scratch-session route and splice, final layout in build/reset/flow, equivalence reference |
@@ -728,15 +855,19 @@ on a quieter machine.
 | `make table-final` | release 1.4's metal ECO on 1.3's final database: patched synthesis, connection edits, scratch-session route and splice, final layout in build/table/flow, equivalence reference |
 | `make table-bench`, `make table-fault` | release 1.4's patched RTL with 1.3's bench through signoff, and its planted fault against that bench |
 | `make check-table-inputs`, `make check-table-inputs-start` | the channel table's pin registers against asynchronous clears on 1.4's final netlist, and the same check failing on 1.3's |
-| `make check-eco-start`, `make check-metal-start`, `make check-reset-start`, `make check-table-start` | release 1.0's, 1.1's, 1.2's and 1.3's rebuilt final.odb against the sha256 of run 11's, run 15's, run 21's and run 21's |
-| `make check-held-wires`, `make check-reset-wires`, `make check-table-wires` | every net of 1.2 (1.3, 1.4) that no edit names against 1.1's (1.2's, 1.3's) pins and wiring |
+| `make access-final` | release 1.5's metal ECO on 1.4's final database: patched synthesis, connection edits, scratch-session route and splice, final layout in build/access/flow, equivalence reference |
+| `make access-bench`, `make access-fault` | release 1.5's patched RTL with 1.3's bench through signoff, and 1.4's planted fault against that bench |
+| `make check-access-split`, `make check-access-split-start` | the channel table through a late linearizer reset on 1.5's RTL, and the same run failing on 1.4's |
+| `make check-access-inputs` | 1.4's netlist check on 1.5's final netlist |
+| `make check-eco-start`, `make check-metal-start`, `make check-reset-start`, `make check-table-start`, `make check-access-start` | release 1.0's, 1.1's, 1.2's, 1.3's and 1.4's rebuilt final.odb against the sha256 of run 11's, run 15's, run 21's, run 21's and run 22's |
+| `make check-held-wires`, `make check-reset-wires`, `make check-table-wires`, `make check-access-wires` | every net of 1.2 (1.3, 1.4, 1.5) that no edit names against 1.1's (1.2's, 1.3's, 1.4's) pins and wiring; for 1.5, the scan-enable nets that its route stage routed again keep their pins |
 | `make handoff` | after a sign-off run: LEF abstract, Liberty models of both modes, netlist, SPEF, GDS, SDCs, pin table |
 | `make handoff-eco` | release 1.1's views from its layout, in build/handoff_eco |
 | `make lp-src`, `make lp-bench` | release 2.0's patched sources; its bench, coverage and mutants through signoff |
 | `make lp-bench-locked`, `make lp-fault-locked` | the locked bench on 2.0's RTL, and the planted fault against it; prints whether it catches the fault |
 | `make lp-place`, `make lp-early` | 2.0's flow through placement with the floorplan check, and `signoff run --early` on it |
 | `make lp-final` | 2.0's flow to its final layout in build/lp/flow |
-| `make handoff-metal`, `make handoff-reset` | release 1.2's (1.3's) views from its layout, in build/handoff_metal (build/handoff_reset) |
+| `make handoff-metal`, `make handoff-reset`, `make handoff-table` | release 1.2's (1.3's, 1.4's) views from its layout, in build/handoff_metal (build/handoff_reset, build/handoff_table) |
 | `make check-latency` | pixel update latency of the RTL against 20 cycles |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make bench`, `make coverage`, `make mutants` | the bench checks through signoff |
@@ -755,3 +886,9 @@ took 18 minutes, a first route that left three violations and a second
 run of 1.2's route stage included. In run 22 each trial of release 1.4's
 stages took about 8 minutes (connection edits 13 s, route 2.5 minutes,
 final stage 4 minutes), and its sign-off 75 minutes, 53 of them in DRC.
+In run 23, `make signoff` on the working build, with every stage of 1.0
+to 1.5 kept, took 2 h 0 min: 1.5's own checks 6 minutes, a wait of 36
+minutes for a sign-off slot, 1.5's sign-off 44 minutes, and 1.5's views
+and their checks 33 minutes. A sign-off peaks near 20 GB with its DRC decks, so on this
+48 GB machine three side by side ran out of memory and two leave little
+room; the recipe's two slots are that limit.
