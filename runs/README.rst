@@ -114,6 +114,8 @@ sign-off's, overflow is n/a as for run 21, and the area is unchanged, since
 no cell was added or removed. Run 23 built release 1.5's metal ECO after
 three trial layouts and ran ``make signoff`` from a clean clone on the
 working build, whose 1.5 branch passed; its figures are 1.5's sign-off's.
+The sign-offs of 1.0 to 1.4 that the run lost to memory passed on their
+own afterwards on the same commit, 1.1's with ``--record``.
 
 runs/signoff.csv is generated, not edited. ``make signoff
 SIGNOFF_FLAGS=--record`` has ``signoff run --record`` write it with the

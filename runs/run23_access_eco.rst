@@ -203,14 +203,29 @@ enable endpoints of the shift mode), and the row ``fanbeam_eco:record``
 left signoff/pending. Setup WNS read +0.050 ns and hold +0.030 ns, as in
 run 15.
 
+Stand-alone sign-offs
+=====================
+
+The sign-offs that the run lost then ran on their own from the same clone,
+two at a time, without ``--record``, so that their ``record`` check
+compared them with runs/signoff.csv::
+
+    SIGNOFF PASS fanbeam_table: 31 passed; not applicable: lock, rebuilt, levels
+    SIGNOFF PASS fanbeam_metal: 31 passed; not applicable: lock, rebuilt, levels
+    SIGNOFF PASS fanbeam_reset: 31 passed; not applicable: lock, rebuilt, levels
+    SIGNOFF PASS fanbeam: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Two sign-offs in their DRC decks at once took up to 41.5 GB of the 48 GB,
+and a rebuild of 2.0's flow started beside them was stopped in global route
+to keep that margin.
+
 What was not run
 ================
 
 - No ``make signoff`` run has passed with every branch, and none has run
-  from an empty build folder for 1.5. The sign-offs of 1.0, 1.2, 1.3 and
-  1.4 in this run were killed; their figures of runs 17, 21 and 22 stand,
-  and their build stages were kept by content, so their layouts are those
-  runs' layouts.
+  from an empty build folder for 1.5. The sign-offs of 1.0 to 1.4 passed
+  on this commit only in runs of their own, and their build stages were
+  kept by content, so their layouts are those of runs 11, 15, 21 and 22.
 - 2.0 was not rebuilt with the patch chain that now carries the mends of
   1.3 to 1.5.
 - The split-reset test models one late branch of the reset tree, on

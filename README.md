@@ -24,8 +24,10 @@ the channel table is performed only when the linearizer's read request is
 clear, so a core reset that reaches the linearizer later than the rest of
 the core can no longer put a host write at the linearizer's address.
 Run 23 signed it off in the 1.5 branch of a `make signoff` run from a clean
-clone on the working build, whose other branches the out-of-memory killer
-stopped, so no `make signoff` run has yet passed at every level (section
+clone on the working build. The out-of-memory killer stopped the run's
+other sign-offs, which then passed one or two at a time on the same commit
+and build, so every release from 1.0 to 1.5 passes at commit d8b8764, but
+no single `make signoff` run has yet passed at every level (section
 "Release 1.5" below).
 
 Release 1.4 is a metal-only ECO on release 1.3's layout. Every register
@@ -589,8 +591,12 @@ Open in release 1.5:
   passed the 1.5 branch, but the out-of-memory killer stopped the
   sign-offs of 1.0, 1.2, 1.3 and 1.4 and 2.0's flow when three sign-offs
   ran side by side (each peaks near 20 GB with its DRC decks), and 1.1's
-  sign-off was stopped to keep memory for 1.5's. No release run from an
-  empty build folder has been made for 1.5.
+  sign-off was stopped to keep memory for 1.5's. After the run, on the
+  same commit and build, 1.1's sign-off with `--record` passed but for
+  the pending row that it made stale, and those of 1.0 (29 passed), 1.2,
+  1.3 and 1.4 (31 passed each) gave SIGNOFF PASS with their figures within
+  the record's 2%. 2.0 was not built. No release run from an empty build
+  folder has been made for 1.5.
 - The test models one skew, the linearizer's reset one `clk` edge late on
   assertion; other late branches, a skewed release and metastability are
   not simulated, and no gate-level run with extracted delays sweeps the
